@@ -34,6 +34,7 @@ set lines [split [read $channel] "\n"]
 close $channel
 set templates [dict create]
 set directions [dict create]
+set pin_caps [dict create]
 set arcs {}
 set stack {}
 set line_number 0
@@ -42,6 +43,10 @@ foreach line $lines {
   set text [string trim $line]
   if {[regexp {^time_unit\s*:\s*"?([^";]+)"?\s*;} $text -> time_unit] && $time_unit != "1ps"} {
     check_item "view units" 0 "$lib gives times in $time_unit, and this check reads ps"
+    finish_checks
+  }
+  if {[regexp {^capacitive_load_unit\s*\(([^)]*)\)\s*;} $text -> load_unit] && [string map {" " ""} $load_unit] != "1,fF"} {
+    check_item "view units" 0 "$lib gives loads in ($load_unit), and this check reads fF"
     finish_checks
   }
   if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $text -> group name]} {
@@ -92,6 +97,8 @@ foreach line $lines {
   }
   if {[regexp {^direction\s*:\s*(\w+)\s*;} $text -> direction] && [lindex $stack end 0] == "pin"} {
     dict set directions $pin $direction
+  } elseif {[regexp {^capacitance\s*:\s*([0-9.eE+-]+)\s*;} $text -> pin_cap] && [lindex $stack end 0] == "pin"} {
+    dict set pin_caps $pin $pin_cap
   } elseif {[regexp {^related_pin\s*:\s*"([^"]+)"\s*;} $text -> related]} {
     dict set arc related $related
   } elseif {[regexp {^timing_type\s*:\s*"?(\w+)"?\s*;} $text -> type]} {
@@ -171,7 +178,15 @@ proc block_delay {arc edge} {
     combinational {
       set ends [find_timing_paths -from [get_ports $related] -${edge}_to [get_ports $pin] -path_delay max -unconstrained]
       if {[llength $ends] == 0} {
-        return ""
+        # A port that carries a generated clock ends no data path, so take the clock's arrival there.
+        set vertex [lindex [[sta::get_port_pin [get_ports $pin]] vertices] 0]
+        set path [sta::vertex_worst_arrival_path_rf $vertex [expr {$edge == "rise" ? "rise" : "fall"}] max]
+        if {$path == "NULL" || $path == ""} {
+          return ""
+        }
+        set clock [get_clocks [dict get $port_clocks $related]]
+        set edge_time [expr {[lindex [$clock waveform] [expr {$edge == "rise" ? 0 : 1}]] * 1e12}]
+        return [expr {[$path arrival] * 1e12 - $edge_time}]
       }
       set points [get_property [lindex $ends 0] points]
       return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
@@ -257,6 +272,10 @@ foreach arc $arcs {
   set load 0.0
   if {[dict get $directions $pin] == "output"} {
     set load [expr {[sta::port_ext_pin_cap [get_ports $pin] max] * 1e15}]
+    # A timer adds the view's own pin capacitance to the load on the chip's net.
+    if {[dict exists $pin_caps $pin]} {
+      set load [expr {$load + [dict get $pin_caps $pin]}]
+    }
   }
   dict for {table values} [dict get $arc tables] {
     set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
