@@ -192,6 +192,51 @@ foreach line [lrange $high 0 9] {
   puts "     $line"
 }
 
+# Hold the clock trunk to M5 and M6
+# The trunk is every net with the double-spaced clock rule. Its wire is summed by layer from the routed
+# paths, and at least nine tenths of it must run on M5 and M6, leaving the rest for pin access.
+set trunk_share_limit 90.0
+set trunk_nets 0
+set trunk_lengths [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule == "NULL" || [$rule getName] != "clock_trunk" || [$net getWire] == "NULL"} {
+    continue
+  }
+  incr trunk_nets
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set layer [[$decoder getLayer] getName]
+      if {$last != "" && [lindex $last 2] == $layer} {
+        dict incr trunk_lengths $layer [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+      }
+      set last [list $x $y $layer]
+    } elseif {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+              || $opcode == $odb::dbWireDecoder_SHORT} {
+      set last ""
+    }
+  }
+}
+set trunk_total 0
+set trunk_upper 0
+set trunk_text {}
+foreach layer [lsort [dict keys $trunk_lengths]] {
+  set length [dict get $trunk_lengths $layer]
+  incr trunk_total $length
+  if {$layer == "M5" || $layer == "M6"} {
+    incr trunk_upper $length
+  }
+  lappend trunk_text [format "%s %.0f um" $layer [microns $length]]
+}
+set trunk_share [expr {$trunk_total > 0 ? 100.0 * $trunk_upper / $trunk_total : 0.0}]
+check_item "clock trunk layers" [expr {$trunk_nets > 0 && $trunk_share >= $trunk_share_limit}] \
+  [format "%d trunk nets, %.1f%% of their wire on M5 and M6, limit %.0f%% (%s)" $trunk_nets $trunk_share \
+    $trunk_share_limit [join $trunk_text ", "]]
+
 # Keep M7 to the landing pads of the supply via stacks
 # A pad of a stack from M6 to M9 is about 0.63 um by 0.29 um. A shape longer than 2 um on M7 would be a
 # strap or a route on the chip's layer.

@@ -24,8 +24,9 @@ set place_density 0.72
 set tap_distance 25
 
 # Routing
+# Clock nets without register pins, the trunk among them, are held to M5 and M6 by the global router.
 set signal_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6
 
 # Timing
 set thread_count 8
