@@ -293,6 +293,10 @@ read-only register also completes with ``PSLVERR`` high and changes nothing. ``C
 so they lag the core by up to one frame. The frame count counts frame starts since the last core reset, including
 the one that made the copy, and wraps. ``STATUS[0]`` is live on the APB side.
 
+An APB reset is the exception. A frame start while ``apb_presetn_in`` is low, or within 40 core cycles after it
+rises, may make no copy, because the copy that waited through the reset is still being acknowledged then. The
+copies can then lag the core by two frames until the next frame start.
+
 Configuration commit
 --------------------
 

@@ -69,15 +69,22 @@ Known weaknesses
    * - Item
      - Reason
    * - Mutant: a bank's readout request register resets to 1
-     - No input sequence found shows it. The wrong request exists only during a core reset, and the clear sweep
-       that follows writes every entry.
+     - No input sequence in functional mode can show it. The wrong request exists only while the core is in reset,
+       and it reaches the bank's read valid three cycles after the release, when the readout clock is already gated
+       off because no line runs. The clear sweep that follows writes every entry. The ``core_reset`` and
+       ``resets_transfer`` runs with the mutant in every bank show the read valid pulse after each release and no
+       readout edge that takes it.
    * - Mutant: the core starts a status copy while the APB side's acknowledge is still seen high
-     - No input sequence found shows it. Two frame starts lie at least 8,224 cycles apart, or 72 across a core
-       reset, while the handshake returns within about 20 cycles.
-   * - Mutant: the APB side never lowers its status acknowledge
-     - Not shown by the bench. The frame count still advances in every run tried, including APB resets at each of
-       60 cycles after a frame start and 150 random reset scenarios. A formal difference exists in 16 steps,
-       probably at a clock ratio that the bench never uses.
+     - The specification leaves the one difference open. Without an APB reset, two frame starts lie at least 8,224
+       cycles apart, or 72 across a core reset, and the handshake returns within 40 cycles. An APB reset holds back
+       the copy of a frame start that comes during it. A frame start about 20 to 40 cycles after the reset ends then
+       makes no copy in the design, which keeps the previous copy until the next frame start, while the mutant
+       delivers the new copy at some APB clock phases. The copies may lag the core by up to one frame, and the
+       specification does not say whether such a frame start makes a copy, so no check can tell the two apart.
+   * - Mutant: the APB side lowers its status acknowledge while the request is still seen
+     - The acknowledge then pulses, and the APB side copies the status a second time. The result differs only in
+       the case above, for a frame start about 20 to 30 cycles after an APB reset ends, and the specification leaves
+       that outcome open.
    * - X and Z on outputs
      - Verilator has two states, so the bench's X checks cannot fire there. The four-state check in Icarus covers
        the control outputs after reset.
@@ -87,3 +94,13 @@ Known weaknesses
      - Only one copy is simulated, so the timing rule of a broadcast COMMIT is specified and not simulated.
    * - ``tuser`` 64 to 99 cycles after a core reset
      - The specification leaves the outcome open, and no run places a ``tuser`` there.
+   * - Status lag around an APB reset
+     - The simulation of the clock crossing below showed the copies two frames behind the core for a whole frame,
+       after an APB reset across two frame starts and a frame start within about 32 cycles of its end. The
+       specification now states this exception. No bench run places a frame start there.
+
+The two status mutants were compared with the design in a simulation of the clock crossing alone, at 904 ps and
+5 ns and at up to twenty APB clock phases. It placed APB resets of 4 to 100 APB cycles across none, one or two frame
+starts, with and without a core reset, and the next frame start at every cycle or every second cycle from 10 before
+to 90 after the end of the APB reset, and it ran 900 random sequences of both resets and frame starts. The mutants
+differ from the design only in the case given in the table, and there they show a newer copy, never an older one.
