@@ -215,6 +215,10 @@ foreach net [$block getNets] {
         dict incr trunk_lengths $layer [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
       }
       set last [list $x $y $layer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      if {$last != ""} {
+        set last [list [lindex $last 0] [lindex $last 1] [[$decoder getLayer] getName]]
+      }
     } elseif {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
               || $opcode == $odb::dbWireDecoder_SHORT} {
       set last ""

@@ -140,8 +140,9 @@ $(FLOW_STAMPS)/window: $(FLOW_BUILD)/8_eco.odb FORCE
 
 $(FLOW_BUILD)/8_tune.odb: $(FLOW_STAMPS)/window
 	@mkdir -p $(FLOW_BUILD)/reports
-	set -o pipefail; WINDOW_CORNER=SS $(OPENROAD_RUN) flow/scripts/window_measure.tcl 2>&1 | tee $(FLOW_LOGS)/8_window_SS.log
-	set -o pipefail; WINDOW_CORNER=FF $(OPENROAD_RUN) flow/scripts/window_measure.tcl 2>&1 | tee $(FLOW_LOGS)/8_window_FF.log
+	set -o pipefail; for corner in SS TT FF; do \
+	  WINDOW_CORNER=$$corner $(OPENROAD_RUN) flow/scripts/window_measure.tcl 2>&1 | tee $(FLOW_LOGS)/8_window_$$corner.log || exit 1; \
+	done
 	$(call flow_stage,flow/scripts/window_tune.tcl,8_tune)
 
 # Final database, netlist and pin order

@@ -123,16 +123,85 @@ puts "[dict size $touched] nets on new, resized or moved cells"
 # Route every signal net again
 # Routing only the touched nets stopped in the second pass with DRT-1231 on a pin of an untouched cell, whose
 # access points the old wires had taken. The blockages between the APB pins also move other nets' global
-# routes, so the global route is made again as well.
+# routes, so the global route is made again as well, with the pin tracks blocked for it.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 set_global_routing_layer_adjustment $signal_layers 0.25
+feedthrough_block_m5 global
 global_route -congestion_report_file $report_dir/8_eco_congestion.rpt -verbose
+feedthrough_draw_guides
+feedthrough_block_m5 detail
 detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/8_antennas.rpt
+
+# Recover setup on the new wires by flavour swaps alone
+# The full route takes paths of its own, and a net that crosses a register file can come out twice as long
+# as before. A flavour swap keeps each cell's outline and pins, so every wire stays as routed. The
+# feedthroughs are left to the window stage.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_eco.spef
+read_spef -corner slow $build_dir/8_eco.spef
+read_spef -corner fast $build_dir/8_eco.spef
+puts [format "Rerouted block: setup %.1f ps, hold %.1f ps" [worst_slack max] [worst_slack min]]
+
+# Swap the worst path's cells to SLVT until setup holds a margin
+# repair_timing destroys the wires of every net on a cell that it swaps, so the swaps are made here with
+# swapMaster, which keeps them, and the extracted wires stay valid. Clock cells, registers and the
+# feedthroughs keep their flavour.
+# Each path is read at once, because a later search frees the paths of the one before.
+proc worst_setup_path {} {
+  set worst_slack 1e9
+  set worst_cells {}
+  foreach group {core_clk apb_pclk} {
+    foreach path [find_timing_paths -path_delay max -path_group $group] {
+      set slack [get_property $path slack]
+      if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_cells {}
+        foreach point [get_property $path points] {
+          lappend worst_cells [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+        }
+      }
+    }
+  }
+  return [list $worst_slack $worst_cells]
+}
+set setup_margin 5.0
+set swapped 0
+for {set round 0} {$round < 200} {incr round} {
+  lassign [worst_setup_path] slack cells
+  if {$slack >= $setup_margin} {
+    break
+  }
+  set changed 0
+  foreach inst [lsort -unique $cells] {
+    if {[dict exists $feedthrough_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    if {![regexp {_(L|R)$} $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} {
+      swap_flavour $inst SL
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  incr swapped $changed
+}
+puts [format "After %d flavour swaps: setup %.1f ps, hold %.1f ps" $swapped [worst_slack max] [worst_slack min]]
 
 # Fill the rows again
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL \

@@ -5,7 +5,8 @@
 # behind the clock by the hold uncertainty and the on-chip variation of the shared path. The register
 # inputs and the clock tree hang on the same short input nets, each behind one buffer of its own. The delay
 # cell and the driver start in LVT, the middle flavour, and the window stage later picks each one's flavour
-# from the extracted timing.
+# from the extracted timing. The buffer sits in the top row, the delay cell in the next and the driver in the
+# third, so that the input net and the long net can share the pin's M5 track one above the other.
 
 source flow/scripts/netlist_procs.tcl
 set feedthrough_driver BUFx6f_ASAP7_75t_L
@@ -64,7 +65,7 @@ proc feedthrough_pair {in_name out_name with_delay branch_cell} {
 
   # Give the driver its cell and put it under the pin
   $driver swapMaster [feedthrough_master $feedthrough_driver]
-  feedthrough_place $driver $x 0
+  feedthrough_place $driver $x 2
 
   # Route the long net on the clock layers
   # The router keeps clock nets without register pins on the clock layers, so each long net is marked as a
@@ -87,7 +88,7 @@ proc feedthrough_pair {in_name out_name with_delay branch_cell} {
     }
     [$branch findITerm A] connect $in_net
     [$branch findITerm Y] connect $branch_net
-    feedthrough_place $branch $x 1
+    feedthrough_place $branch $x 0
   }
 
   # Hold a request bit behind the clock by one delay cell
@@ -98,7 +99,7 @@ proc feedthrough_pair {in_name out_name with_delay branch_cell} {
     $driver_input connect $delay_net
     [$delay findITerm A] connect $in_net
     [$delay findITerm Y] connect $delay_net
-    feedthrough_place $delay $x 2
+    feedthrough_place $delay $x 1
   }
 }
 
@@ -127,11 +128,7 @@ foreach out_bterm [$block getBTerms] {
 }
 puts "Feedthroughs rebuilt with [dict size $feedthrough_cells] cells under the north pins"
 
-# Keep every other wire off M5 between the north and south pins
-# Each pin's track stays open and the M5 tracks between two neighbouring pins are blocked over the whole
-# height, so that every long wire has the same neighbours and the same capacitance. Wider wires would do
-# this with less area, but five times the minimum width left Rect Only markers on M5 that the router could
-# not clear.
+# Find the north M5 pins and the M5 supply straps
 set m5 [[ord::get_db_tech] findLayer M5]
 set die [$block getDieArea]
 set pin_x {}
@@ -144,8 +141,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 set pin_x [lsort -integer -unique $pin_x]
-
-# Find the M5 supply straps
 set straps {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -160,11 +155,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Block each gap between neighbouring pins, except beside a strap
+# List the gaps between neighbouring pins that are kept free of other wires
 # A pin whose track runs into a strap must leave it for the strap's length, so the gaps on either side of a
 # strap stay open.
-set clearance [expr {5 * [$m5 getWidth] / 2}]
-set blocked 0
+set feedthrough_gaps {}
 set open 0
 foreach left [lrange $pin_x 0 end-1] right [lrange $pin_x 1 end] {
   if {$right - $left > 8 * [$m5 getPitch]} {
@@ -179,10 +173,95 @@ foreach left [lrange $pin_x 0 end-1] right [lrange $pin_x 1 end] {
   }
   if {$near_strap} {
     incr open
-    continue
+  } else {
+    lappend feedthrough_gaps [list $left $right]
   }
-  odb::dbObstruction_create $block $m5 [expr {$left + $clearance}] [$die yMin] [expr {$right - $clearance}] [$die yMax]
-  incr blocked
 }
-puts "M5 blocked between $blocked pairs of APB pins, $open gaps left open beside straps"
+puts "M5 kept free in [llength $feedthrough_gaps] gaps between APB pins, $open gaps left open beside straps"
 
+# Block M5 in the kept gaps, for the global or the detailed router
+# Each long wire keeps its own pin track, and the tracks between two neighbouring pins are blocked over the
+# whole height, so that every long wire has the same neighbours and the same capacitance. The global router
+# also loses the pin tracks, because it would otherwise hand them to crossing nets and move a long wire to M3
+# to make room. A blockage is wide metal to the detailed router, which must then keep 72 nm from it, so it
+# stands off each pin track by three wire widths beyond the wire's edge. Wider wires would do this with less
+# area, but five times the minimum width left Rect Only markers on M5 that the router could not clear.
+proc feedthrough_block_m5 {router} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set die [$block getDieArea]
+  foreach obstruction $::feedthrough_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::feedthrough_obstructions {}
+  set rows [[$block getGCellGrid] getGridY]
+  foreach gap $::feedthrough_gaps {
+    lassign $gap left right
+    if {$router == "global"} {
+      set box [list [expr {$left - [$m5 getPitch] / 2}] [lindex $rows 1] [expr {$right + [$m5 getPitch] / 2}] [lindex $rows end]]
+    } else {
+      set clearance [expr {[$m5 getWidth] / 2 + 3 * [$m5 getWidth]}]
+      set box [list [expr {$left + $clearance}] [$die yMin] [expr {$right - $clearance}] [$die yMax]]
+    }
+    lappend ::feedthrough_obstructions [odb::dbObstruction_create $block $m5 {*}$box]
+  }
+}
+set feedthrough_obstructions {}
+
+# Guide each long wire straight down on M5 under its pin
+# The global router leaves these nets off the blocked pin tracks too, so their guides are drawn here: every
+# layer in the driver's row, M5 down the pin's column, and M4 and M5 at the south pin.
+proc feedthrough_cell_span {lines value end} {
+  set low [lindex $lines 0]
+  set high $end
+  foreach line $lines {
+    if {$line <= $value} {
+      set low $line
+    } elseif {$high == $end} {
+      set high $line
+    }
+  }
+  return [list $low $high]
+}
+proc feedthrough_guide {net layer x_low y_low x_high y_high on_pin} {
+  set rect [odb::Rect]
+  $rect init $x_low $y_low $x_high $y_high
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set guide [odb::dbGuide_create $net $tech_layer $tech_layer $rect 0]
+  $guide setIsConnectedToTerm $on_pin
+}
+proc feedthrough_draw_guides {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set columns [[$block getGCellGrid] getGridX]
+  set rows [[$block getGCellGrid] getGridY]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^apb_((psel|penable|pwrite|paddr|pwdata)_out.*|pclk_out)$} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set driver_box ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_box [$iterm getBBox]
+      }
+    }
+    lassign [feedthrough_cell_span $columns [[$bterm getBBox] xCenter] [$die xMax]] pin_low pin_high
+    lassign [feedthrough_cell_span $columns [$driver_box xCenter] [$die xMax]] driver_low driver_high
+    lassign [feedthrough_cell_span $rows [$driver_box yCenter] [$die yMax]] row_low row_high
+    set x_low [expr {min($pin_low, $driver_low)}]
+    set x_high [expr {max($pin_high, $driver_high)}]
+    foreach layer {M1 M2 M3 M4 M5} {
+      feedthrough_guide $net $layer $x_low $row_low $x_high $row_high 1
+    }
+    feedthrough_guide $net M5 $pin_low [lindex $rows 0] $pin_high $row_high 0
+    feedthrough_guide $net M4 $pin_low [lindex $rows 0] $pin_high [lindex $rows 1] 1
+    feedthrough_guide $net M5 $pin_low [lindex $rows 0] $pin_high [lindex $rows 1] 1
+    incr count
+  }
+  puts "Guides drawn on M5 for $count long feedthrough wires"
+}

@@ -84,13 +84,16 @@ puts "Replaced the apb_pclk_out group of $build_dir/viu_$process.lib with the ar
 # M7 belongs to the chip, so the abstract blocks it only at the landing pads of the supply via stacks, taken
 # from a second abstract of the exact shapes. Every other layer that the block uses is blocked whole.
 if {$process == "TT"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/viu_bloated.lef
-  write_abstract_lef $build_dir/viu_shapes.lef
+  # Keep both abstracts out of the DEF's folder, whose LEF files the GDS stream reads too
+  set bloated_lef $build_dir/reports/viu_bloated.lef
+  set shapes_lef $build_dir/reports/viu_shapes.lef
+  write_abstract_lef -bloat_occupied_layers $bloated_lef
+  write_abstract_lef $shapes_lef
 
   # Collect the M7 shapes of the exact abstract
   set pads {}
   set section ""
-  set channel [open $build_dir/viu_shapes.lef]
+  set channel [open $shapes_lef]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*(OBS|END)\s*$} $line -> word]} {
       set section [expr {$word == "OBS" ? "obs" : ""}]
@@ -109,7 +112,7 @@ if {$process == "TT"} {
   set lines {}
   set section ""
   set replaced 0
-  set channel [open $build_dir/viu_bloated.lef]
+  set channel [open $bloated_lef]
   foreach line [split [string trimright [read $channel] "\n"] "\n"] {
     if {[regexp {^\s*(OBS|END)\s*$} $line -> word]} {
       set section [expr {$word == "OBS" ? "obs" : ""}]
@@ -126,6 +129,7 @@ if {$process == "TT"} {
     lappend lines $line
   }
   close $channel
+  file delete $bloated_lef $shapes_lef
   if {$replaced != 1} {
     error "views: the bloated abstract has $replaced M7 blockages, expected one"
   }

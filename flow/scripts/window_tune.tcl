@@ -1,7 +1,7 @@
 # Feedthrough flavours
 # The clock's driver takes the flavour under which the worst forward output is best, and each output then
-# keeps the pair of delay-cell and driver flavours whose worst slack over both corners, setup and hold of the
-# window, is largest. The slacks come from the sessions of one corner each.
+# keeps the pair of delay-cell and driver flavours whose worst slack over the three corners, setup and hold of
+# the window, is largest. The slacks come from the sessions of one corner each.
 source flow/scripts/settings.tcl
 source flow/scripts/netlist_procs.tcl
 read_db $build_dir/8_eco.odb
@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 
 # Read the slacks of every flavour at both corners
 set worst [dict create]
-foreach process {SS FF} {
+foreach process {SS TT FF} {
   set table [open $build_dir/reports/8_window_$process.tsv]
   while {[gets $table line] >= 0} {
     lassign [split $line "\t"] clock_flavour port delay_flavour driver_flavour setup hold
@@ -71,6 +71,6 @@ foreach port $ports {
   swap_flavour $driver $driver_flavour
   puts [format "%-20s delay %-2s driver %-2s worst slack %6.2f ps" $port $delay_flavour $driver_flavour $slack]
 }
-puts [format "Window: clock driver %s, worst slack %.2f ps over both corners" $clock_best $clock_slack]
+puts [format "Window: clock driver %s, worst slack %.2f ps over three corners" $clock_best $clock_slack]
 
 write_db $build_dir/8_tune.odb
