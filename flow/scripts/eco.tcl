@@ -137,10 +137,20 @@ feedthrough_block_m5 detail
 detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/8_antennas.rpt
 
-# Recover setup on the new wires by flavour swaps alone
+# Fill the rows again
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL \
+  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# Write the database ahead of the extraction, which rewrites the routed wires and drops their patches
+write_db $build_dir/8_eco.odb
+
+# Choose flavour swaps that recover setup on the new wires
 # The full route takes paths of its own, and a net that crosses a register file can come out twice as long
-# as before. A flavour swap keeps each cell's outline and pins, so every wire stays as routed. The
-# feedthroughs are left to the window stage.
+# as before. A flavour swap keeps each cell's outline and pins, so every wire stays as routed. The swaps are
+# chosen here on the extracted block and made by the window stage on the saved database. The feedthroughs
+# are left to the window stage.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_eco.spef
 read_spef -corner slow $build_dir/8_eco.spef
@@ -171,6 +181,7 @@ proc worst_setup_path {} {
 }
 set setup_margin 5.0
 set swapped 0
+set swaps {}
 for {set round 0} {$round < 200} {incr round} {
   lassign [worst_setup_path] slack cells
   if {$slack >= $setup_margin} {
@@ -193,6 +204,7 @@ for {set round 0} {$round < 200} {incr round} {
     }
     if {!$clocked} {
       swap_flavour $inst SL
+      lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
       incr changed
     }
   }
@@ -202,11 +214,8 @@ for {set round 0} {$round < 200} {incr round} {
   incr swapped $changed
 }
 puts [format "After %d flavour swaps: setup %.1f ps, hold %.1f ps" $swapped [worst_slack max] [worst_slack min]]
-
-# Fill the rows again
-filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL \
-  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-write_db $build_dir/8_eco.odb
+set channel [open $build_dir/8_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $channel $swap
+}
+close $channel

@@ -7,6 +7,17 @@ source flow/scripts/netlist_procs.tcl
 read_db $build_dir/8_eco.odb
 set block [ord::get_db_block]
 
+# Make the setup swaps that the ECO stage chose
+set channel [open $build_dir/8_eco_swaps.txt]
+set swap_count 0
+while {[gets $channel line] >= 0} {
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  incr swap_count
+}
+close $channel
+puts "Setup swaps made: $swap_count"
+
 # Read the slacks of every flavour at both corners
 set worst [dict create]
 foreach process {SS TT FF} {
