@@ -53,7 +53,7 @@ output beat leaves while the core is in reset. The workload run prints ``FIGURE 
 Results
 -------
 
-The RTL is frozen at commit fe61571. In the full sign-off run on the final block (run M), every bench run passes
+The RTL is frozen at commit fe61571. In the full sign-off run on the final block (run T), every bench run passes
 on the RTL and on the synthesized and final netlists, coverage reaches 100% of lines and 98.4% of branches, and
 the mutant checks catch 30 of 30 over all modules and 17 of 20 in control logic. The final netlist is proved
 equal to the synthesized one and matches the RTL. The workload gives 2.0 cycles per output pixel and a latency of

@@ -199,3 +199,113 @@ The double-spaced clock trunk of the final block (68 nets) has 1,541 um of wire 
 on M6, 263 um on M3 and 36 um on M2, read from the routed wires of run M. The architecture puts the trunk on M5
 and M6; the flow gives every clock net M4 to M6, so that target is not met.
 
+
+Clock trunk layers and guided feedthrough wires (run N)
+-------------------------------------------------------
+
+Global routing experiments on the database of run M found why the long wires left M5. When a net's own layers
+have no capacity left in a global-routing cell, the global router moves that stretch to any layer that has some,
+outside the net's layer range. The M5 blockages between the pins, with the quarter of every layer kept back for
+the detailed router, left the pin columns about one M5 track a cell, and crossing clock nets took it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route on the run M database
+     - Long feedthrough nets with more than 10 um of M3 guide
+   * - As run M built it
+     - 20 of 86 APB nets
+   * - No adjustment on M5
+     - 5, three of them forward outputs
+   * - No M5 blockages
+     - 2, neither a forward output
+
+The engineering change stage now blocks the whole pin columns, pin tracks included, for the global router, so
+that no other net is given M5 there, then draws each long wire's guides itself (every layer in its driver's row,
+M5 down the pin's column, M4 and M5 at the south pin), and only then puts back the narrower blockages between the
+pins for the detailed router. Two other nets kept M5 guides in fully blocked columns. The flow also gives the
+clock layers as M5 and M6, which the global router applies to every clock net that drives no register. Run R gives the trunk's layers below.
+
+Two faults of run N remained. The detailed router put 36 of the 51 long wires on M3 after all, although their
+guides held M5 only. The cause was found in run Q below. Second, setup at SS fell from +28.0 ps before the route to -51.7 ps after it. The worst path
+crosses a register file: the net from
+``view1_bank[0].u_bank/_1349_`` joins pins 12 um apart on either side of the macro, and had 63.5 um of wire in
+run N's routing stage and 108.5 um after the full route of the change (M2 52 um, M3 53 um), with a 285 ps edge at
+its driver. The stage now swaps flavours on the rerouted, extracted block (``repair_timing -sequence vt_swap``),
+which keeps every cell's outline and pins and so every wire.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.051656 ns, view1_bank[0].u_bank/pending_address_match to write_data[48]
+   fail output_setup/func/SS: -0.004934 ns, apb_pwdata_in[12] to apb_pwdata_out[12]
+   fail output_hold/func/TT: -0.001244 ns, apb_pwrite_in to apb_pwrite_out
+   fail output_hold/func/FF: -0.008257 ns, apb_pwrite_in to apb_pwrite_out
+
+The Liberty views were also corrected in this run. ``write_timing_model`` sets the port loads aside while it
+times the outputs, but the driver models already reduced from the SPEF keep them, so every output arc counted its
+load twice (33.5 ps on ``m_axis_tdata[30]`` at SS). The view stage now sets the output loads to zero and reads
+the SPEF again before it writes the model. The tool also writes no arc from a clock input, so a second model
+written without clocks gives the ``apb_pclk_in`` to ``apb_pclk_out`` arc. The Liberty script had read each output
+table at the constraint load alone, while a timer adds the pin's own capacitance, which it now does. On run N
+every rising-edge arc agrees within 3.0 ps, and two feedthrough tables miss, both on ``apb_pwdata_out[2]``, whose
+wire is mostly on M3 (-12.9 ps at FF against 10 ps). On the views of run M the corrected script fails, as it
+should: 110 of 154 rising-edge tables are outside 10 ps or 3%, up to 33.9 ps. The LEF abstract now blocks M7
+only at the 413 landing pads of the supply via stacks.
+
+Runs O and P stopped the blockages four rows below the core's top edge, so that the two nets of a pin could pass
+each other there, and run P also moved each driver to the third row, below the buffer and the delay cell that
+the input net feeds, so that the two nets of a pin meet end to end on the pin's track. Detailed routing of both
+stayed between 98 and 134 metal spacing violations on M5 for twenty passes, and both were stopped. Run Q kept the
+blockages over the whole height with the drivers in the third row and stopped at 268 violations, every one a
+metal spacing on M5:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 268.
+   Viol/Layer          M5
+   Metal Spacing      268
+
+Each pin track stood 48 nm from the blockages on either side. M5's spacing table asks 72 nm from any shape wider
+than 25 nm, and a blockage counts as wide metal to the detailed router, so no wire on a blocked pin's track could
+meet the rule. Run L had stopped on 343 such markers, and in runs M and N the router escaped them by moving wires
+to M3. Run R stands the blockages three wire widths off each wire's edge (84 nm from the track).
+
+Feedthrough wires on M5 (runs R and S)
+--------------------------------------
+
+Run R stood the blockages 84 nm off each pin track and routed to 0 violations in five passes, in 20 minutes at 8
+threads. Fifty of the 51 long wires run at least 85 um of their 90 um on M5, and ``apb_psel_out[0]`` runs 79 um on
+M5 and 11 um on M3. The window stage then closed the window at all three corners:
+
+.. code-block:: text
+
+   Clock driver L  worst output   1.52 ps
+   Clock driver R  worst output   1.34 ps
+   Clock driver SL worst output   1.43 ps
+   Window: clock driver L, worst slack 1.52 ps over three corners
+
+The flavour repair after the route did not serve. ``repair_timing -sequence vt_swap`` raised the worst setup slack
+from -36.9 ps, but it destroyed the wires of every net on the three cells that it kept swapped, and the sign-off
+run on run R found those 22 nets open and several thousand spacing markers on M2 to M5 that run N did not have.
+Run S swaps the cells itself: it reads the worst setup path, gives every combinational cell on it the SLVT
+flavour with ``swapMaster``, which keeps the routed wires, and repeats until the worst path has 5 ps of slack or
+no cell on it can change. On the database of run R the loop took setup from +23.9 to +40.8 ps with 34 swaps when
+asked for 40 ps, to test it.
+
+Run S made 13 swaps and took setup at SS from -36.9 to +23.9 ps, and its sign-off run found every slack met, the
+window included (+1.65 ps of setup at SS and +1.52 ps of hold at FF). Its routing and DRC checks failed all the
+same, with 16,260 minimum-area markers on M2 and 2,293 corner-spacing markers on M3, and 22 nets of run R were
+no longer open. The sign-off command named the cause:
+
+.. code-block:: text
+
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage of runs R and S extracted the wires before it wrote its database, to choose the swaps, so the
+saved wires had lost the patches that the detailed router adds for minimum area and corners. Run T writes the
+database first, chooses the swaps on the extracted copy in memory, and leaves them in a list that the window
+stage applies to the saved database.
+
+Run T made the same 13 swaps, and its sign-off run passed routing, DRC and LVS with every slack met (see
+``signoff.rst``). One scan input, ``u_splat_view1/target_colour[19]/SI``, is left at 353.3 ps of slew at SS
+against the 320 ps limit; its net needs a buffer in a further round of the ECO.

@@ -151,6 +151,76 @@ area without the register files.
      - 5,294 without the register files (59.5% with them)
      - 39,378 placed
      - :doc:`signoff`
+   * - N
+     - Trunk on M5 and M6, guided feedthrough wires, full sign-off
+     - -51.7 (core_clk, after the full route); window -4.9 at SS
+     - -609.8 on core_clk, -52.0 on the window
+     - +20.3 (core_clk, FF); window -8.3 at FF
+     - 0
+     - 0 router violations, 0 DRC
+     - 5,288 without the register files (59.4% with them)
+     - 39,297 placed
+     - :doc:`backend`
+   * - O
+     - ECO with the blockages stopped below the top rows, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 98 to 134 on M5, stuck for 20 passes
+     - not recorded
+     - not recorded
+     - :doc:`backend`
+   * - P
+     - As O, with the feedthrough driver in the third row, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 134 on M5, stuck
+     - not recorded
+     - not recorded
+     - :doc:`backend`
+   * - Q
+     - As P, blockages over the whole height, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 268 on M5, stuck
+     - not recorded
+     - not recorded
+     - :doc:`backend`
+   * - R
+     - Blockages off the pin tracks, flavour repair by repair_timing, full sign-off
+     - -36.9 (core_clk) before the repair; window +1.5 at SS, TT and FF
+     - not recorded
+     - +4.8 (core_clk, both corners loaded)
+     - 0
+     - 0 router violations; 22 nets open after the repair
+     - not recorded
+     - 39,297 placed
+     - :doc:`backend`
+   * - S
+     - Own flavour swaps, full sign-off
+     - +23.9 (core_clk); window +1.65 at SS
+     - 0
+     - +4.8 (core_clk, FF); window +1.52 at FF
+     - 0
+     - 0 router violations; 16,260 minimum-area markers, the patches lost to the extraction
+     - 5,288 without the register files (59.4% with them)
+     - 39,297 placed
+     - :doc:`backend`
+   * - T
+     - Database written before the extraction, full sign-off
+     - +23.9 (core_clk); window +1.65 at SS
+     - 0
+     - +4.8 (core_clk, FF); window +1.52 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,288 without the register files (59.4% with them)
+     - 39,297 placed
+     - :doc:`signoff`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

@@ -1,36 +1,34 @@
-First full sign-off (run M)
-===========================
+Full sign-off (run T)
+=====================
 
-The sign-off command ran every check on the final database of run M, in both modes at SS, TT and FF with the
-parasitics it extracted itself. Its verdict is SIGNOFF OPEN: 28 checks pass, the only open check is ``slack``,
-whose three misses are the APB forward window and stand in ``signoff/pending``.
+The sign-off command ran every check on the final database of run T, in both modes at SS, TT and FF with the
+parasitics it extracted itself. Its verdict is SIGNOFF FAIL, with 27 checks passed. Every slack is met, the APB
+forward window included, and the ``slack`` check fails only because ``signoff/pending`` still held the window's
+three rows of run M, which have been removed since. One scan input misses the slew limit, and the recorded
+figures had to be renewed.
 
 .. code-block:: text
 
    PASS  structure    7 of 7 items passed
    PASS  crossings    7 of 7 items passed
    PASS  equiv        6 of 6 items passed
-   OPEN  slack        39 of 42 items passed
+   FAIL  electrical   11 of 13 items passed
+   FAIL  slack        42 of 45 items passed
+   PASS  lvs          7 of 7 items passed
    PASS  clocks       16 of 16 items passed
-   PASS  power        4 of 4 items passed
-   PASS  gatesim      22 of 22 items passed
+   PASS  routing      6 of 6 items passed
    PASS  ir           2 of 2 items passed
    PASS  drc          3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
-   fail output_setup/func/SS: -0.005697 ns (at least 0), apb_paddr_in[2] to apb_paddr_out[2]
-   fail output_hold/func/TT: -0.007112 ns (at least 0), apb_pwdata_in[31] to apb_pwdata_out[31]
-   fail output_hold/func/FF: -0.013255 ns (at least 0), apb_pwdata_in[31] to apb_pwdata_out[31]
+   FAIL  record       16 of 17 items passed
+   fail slew/func/SS: 1 pins over; worst u_splat_view1/target_colour[19]$_DFF_P_/SI 0.3533 ns (at most 0.32)
+   fail pending/output_setup/func/SS: nothing fails under the pending row viu:slack:output_setup/func/SS
+   fail wire_length_um: 1.7761e+05, recorded as 1.7263e+05 (within 3.45e+03)
+   figures: setup_slack_ns=0.001652 hold_slack_ns=0.001522 power_mw=82.437
 
-Figures of the run: 39,378 placed cells, 59.5% utilization with the register files, 0 router violations,
-0 DRC violations in the 36 of 140 windows that the deck sampled, static drop 1.34% (9.4 mV) on the worse rail,
-82.4 mW on the workload, core clock insertion 253 ps at SS with 40 ps of skew, 17 ps of skew at the port
-registers, 59.0 ps of clock-pin slew at TT (limit 60 ps). The register file has a typical view only, so every
-figure that includes it is an estimate.
-
-An earlier run on the database of run J failed nine checks, which the changes recorded in ``backend.rst`` closed:
-unlisted crossings and unread padding inputs, 80 supply pins off their nets, lost parasitics on 21 nets, a
-shift-mode hold miss across a crossing, ten clock pins at 62.7 ps of slew, M7 pads 1.2 um wide, and the
-window.
+Figures of the run: 39,297 placed cells, 59.4% utilization with the register files, 0 router violations,
+0 DRC violations in the 36 of 140 windows that the deck sampled, static drop 1.34% (9.4 mV) on VSS and 1.16% on
+VDD, 82.4 mW on the workload. The worst setup and hold slacks of the run are those of the window, +1.65 ps and
++1.52 ps. The register file has a typical view only, so every figure that includes it is an estimate.
 
 The project's own scripts
 -------------------------
@@ -45,22 +43,19 @@ The project's own scripts
    * - Scan shift through every chain of the final netlist
      - Pass, eight chains, chain 7 on ``apb_pclk`` inverting
    * - Clock tree at every corner and mode
-     - Pass, core_clk insertion at most 297.0 ps and skew 45.6 ps (79.8 ps with the early derate), limit 350 and
-       80 ps; ``apb_pclk_in`` to ``apb_pclk_out`` 64.1 ps, limit 150 ps
+     - Pass, core_clk insertion at most 287.5 ps and skew 43.4 ps (76.6 ps with the early derate), limit 350 and
+       80 ps; ``apb_pclk_in`` to ``apb_pclk_out`` 48.6 ps, limit 150 ps
    * - Block targets
-     - Fail on the feedthrough window (lag 12.1 to 55.7 ps at SS, -5.3 to 25.9 ps at FF) and on one M7 obstruction
-       over the whole abstract; pass on utilization, SLVT (23.9%), layers, pin edges, twins, supply pins and the
-       return chain (162.0 ps at SS, limit 400 ps)
+     - Pass: feedthrough window (lag 20.0 to 48.3 ps at SS, 9.5 to 25.1 ps at FF), clock trunk (91.6% of its
+       wire on M5 and M6), M7 only at the 413 via pads in the abstract, utilization, SLVT (24.0%), layers, pin
+       edges, twins, supply pins and the return chain (278.1 ps at SS, limit 400 ps)
    * - Four-copy stack timing of the APB path (flat netlists, SS)
-     - Fail on the forward lag at copy 3 (109.8 to 202.9 ps, window 0 to 150 ps); the bottom copy's read path has
-       3,973 ps of slack, its request 4,215 ps of setup and 36.5 ps of hold
+     - Fail on the forward lag at copy 3 (68.9 to 157.6 ps, window 0 to 150 ps) and on the hold of the request
+       into copy 3 (-4.7 ps); the bottom copy's read path has 3,548.6 ps of slack
    * - Liberty views against the routed block
-     - Fail: setup, hold and clock-path arcs agree within 0.1 ps, clock-to-output arcs differ by up to 33.5 ps and
-       feedthrough arcs by up to 17.1 ps at SS, and the views have no ``apb_pclk_in`` to ``apb_pclk_out`` arc
+     - Pass at SS, TT and FF, every arc within 4.7 ps, the ``apb_pclk_in`` to ``apb_pclk_out`` arc included
 
-Before this run the views were written from a session that had extracted the wires but never read them back,
-so every arc lacked its wires (differences up to 160 ps). The view stage now reads the SPEF back and removes the
-derates, which the chip applies itself. The cause of the remaining clock-to-output difference was not found.
-The layer item of the block-target script was rewritten for this run, because the old one stopped on a method
-that the installed OpenROAD does not have. On a copy of the final database with one added M7 wire it fails as it
-should (``FAIL signal layers ... 1 reach M7 or above``).
+The Liberty script was corrected for this run, because it read each output table at the constraint load alone.
+On the views of run M the corrected script fails, as it should (110 of 154 clock-to-output tables outside 10 ps
+or 3% at SS). The clock trunk item of the block-target script is new; on the database of run M it fails with
+38.5% of the trunk's wire on M5 and M6.

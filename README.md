@@ -8,31 +8,32 @@ configuration. The chip stacks four copies north to south.
 
 <img src="runs/final/layout.png" width="420" alt="Routed block">
 
-The block is **not signed off**. It is routed to GDS with every hand-off view, and the full sign-off run
-(run M) gives SIGNOFF OPEN: 28 checks pass and the only open check is slack, whose three misses are the APB
-forward feedthrough window. `signoff/pending` lists them with the misses of the project's own scripts.
+The block is **not signed off**. It is routed to GDS with every hand-off view. In the full sign-off run on the
+final database (run T) the slack check passes at every corner and mode, the APB forward window included, and
+`signoff/pending` lists what is still open, with the misses of the project's own scripts.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 904 ps, setup at SS, hold at FF | core_clk setup +21.3 ps at SS, hold +3.1 ps at FF, extracted wires, one corner a session | M, flow corner report |
-| APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` | **missed**: setup -5.7 ps at SS, hold -7.1 ps at TT and -13.3 ps at FF | M |
-| Clock feedthrough | at most 150 ps at SS | 64.1 ps | M, own clock tree script |
-| Return chain | 400 ps pin to pin at SS | 162.0 ps | M, own block target script |
+| Core clock | 904 ps, setup at SS, hold at FF | core_clk setup +23.9 ps at SS, hold +4.8 ps at FF, extracted wires, one corner a session | T, flow corner report |
+| APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` | worst slack +1.5 ps at SS, TT and FF; lag 20.0 to 48.3 ps at SS, 9.5 to 25.1 ps at FF | T, window stage and own block target script |
+| Clock feedthrough | at most 150 ps at SS | 48.6 ps | T, own clock tree script |
+| Return chain | 400 ps pin to pin at SS | 278.1 ps | T, own block target script |
 | Throughput | 1 pixel every 2 cycles | 2.0 cycles per pixel | bench `workload` |
 | Latency | at most 288 cycles, fixed | 280 cycles for every pixel | bench `workload` and every run |
-| Insertion delay, skew | 350 ps, 80 ps | SS 251.4 to 297.0 ps, skew 45.6 ps; FF 145.5 to 175.5 ps, skew 30.0 ps | M, own clock tree script |
-| Outline | 3:2 at 54% | 138.672 x 92.448 um, 53.6% at the floorplan, 59.5% routed with the register files | E, M |
-| Cells | about 50,000 planned | 36,040 synthesized, 39,378 placed and routed | M |
-| SLVT | at most 32% of cells | 23.9% | M |
-| Pin edges, twins, layers | as specified | 330 pins, 87 north/south pairs, no fault; signals on M2 to M6 | M |
-| Static IR drop | 2% per rail, 2.0 mW per register file | 1.34% (9.4 mV) | M, sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations in the sampled windows, LVS pass | M |
-| Liberty against extracted timing | 10 ps or 3% | **missed**: setup, hold and clock arcs agree, clock-to-output arcs differ by up to 33.5 ps | M, own script |
-| Four stacked copies (APB) | one 5 ns cycle | read of the bottom copy 3,973 ps of slack; forward lag at copy 3 up to 202.9 ps against 150 ps | M, own stack script |
+| Insertion delay, skew | 350 ps, 80 ps | SS 244.1 to 287.5 ps, skew 43.4 ps; FF 138.8 to 169.6 ps, skew 30.8 ps | T, own clock tree script |
+| Clock trunk | LVT on M5 and M6 | 91.6% of the trunk's wire on M5 and M6 | T, own block target script |
+| Outline | 3:2 at 54% | 138.672 x 92.448 um, 53.6% at the floorplan, 59.4% routed with the register files | E, T |
+| Cells | about 50,000 planned | 36,040 synthesized, 39,297 placed and routed | T |
+| SLVT | at most 32% of cells | 24.0% | T |
+| Pin edges, twins, layers | as specified | 330 pins, 87 north/south pairs, no fault; signals on M2 to M6 | T |
+| Static IR drop | 2% per rail, 2.0 mW per register file | 1.34% (9.4 mV) on VSS, 1.16% on VDD | T, sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations in the sampled windows, 0 router violations, LVS pass | T |
+| Liberty against extracted timing | 10 ps or 3% | every arc within 4.7 ps at SS, TT and FF | T, own script |
+| Four stacked copies (APB) | one 5 ns cycle | **missed**: forward lag at copy 3 up to 157.6 ps against 150 ps, and -4.7 ps of hold at copy 3's APB registers; the bottom copy's read path has 3,548.6 ps of slack | T, own stack script |
 
-Run M is the final database of this repository's flow, recorded in [runs/signoff.rst](runs/signoff.rst), and
+Run T is the final database of this repository's flow, recorded in [runs/signoff.rst](runs/signoff.rst), and
 every run is listed in [runs/runs.rst](runs/runs.rst). The register file has a typical-only Liberty view, so
 every timing, power and drop figure that includes it is an estimate (derated by 10%).
 
@@ -61,17 +62,17 @@ sign-off command of this machine, which judges the design against the specificat
 - The RTL is frozen at commit fe61571. The specification, reference model, testbench (11 runs), constraints of
   both modes, the flow to GDS and the hand-off views are complete, and `make signoff` runs the sign-off command
   and the project's own scripts on the rebuilt block.
-- Open: the APB forward window. Three feedthrough structures were tried on the routed block (runs J, K and M in
-  [runs/backend.rst](runs/backend.rst)). The router ran some of the long feedthrough wires, the clock's among
-  them, on M3 rather than M5, so their wire delays differ by about 18 ps, and wire delay does not scale with the
-  corner while the delay cells do. The four-copy stack inherits the miss.
-- Open: the Liberty views. Their clock-to-output and feedthrough arcs differ from the block's extracted timing by
-  more than 10 ps or 3%, for a cause not yet found, and OpenROAD's `write_timing_model` makes no arc from
-  `apb_pclk_in` to `apb_pclk_out`, so the four-copy stack is timed from flat netlists instead.
-- Open: the clock trunk runs mostly on M4 and M5 (68 trunk nets, 1,541 um on M4, 1,045 um on M5, 108 um on M6
-  in run M), not on M5 and M6 alone as the architecture plans, because the flow gives every clock net M4 to M6.
-- Open: the LEF abstract carries one M7 obstruction over the whole block, made from the M7 pads of the supply
-  via stacks, although the block draws only those pads on M7.
+- Open: one slew limit. The scan input of `u_splat_view1/target_colour[19]` sees a 353.3 ps edge at SS against
+  the 320 ps limit, on a scan net that the ECO stage's full route made long.
+- The APB forward window closed in run T, after eight structures and routing schemes (runs J to T in
+  [runs/backend.rst](runs/backend.rst)). Each long feedthrough wire now runs on its pin's M5 track under guides
+  that the ECO stage draws, between blockages that keep other wires off the neighbouring tracks.
+- Open: the four-copy stack. The forward lag adds to 157.6 ps at copy 3, against 150 ps, although each copy stays
+  within its 0 to 50 ps, and the request into copy 3 has -4.7 ps of hold at its APB registers in the flat timing
+  of four copies at SS, against +5.7 ps of APB hold for the block alone.
+- OpenROAD's `write_timing_model` writes no arc from a clock input, so the view stage takes the `apb_pclk_in` to
+  `apb_pclk_out` arc from a second model written without clocks, and it reads the SPEF again with the port loads
+  at zero before each model, because the tool otherwise counts each output load twice.
 - Three mutants survive in control logic (17 of 20 caught, bar 14); the verification notes give the reason for
   each.
 - The specification gives no port budgets for shift mode or for the scan ports. `signoff/viu.toml` adds them:
