@@ -2,10 +2,12 @@ Full sign-off (run T)
 =====================
 
 The sign-off command ran every check on the final database of run T, in both modes at SS, TT and FF with the
-parasitics it extracted itself. Its verdict is SIGNOFF FAIL, with 27 checks passed. Every slack is met, the APB
-forward window included, and the ``slack`` check fails only because ``signoff/pending`` still held the window's
-three rows of run M, which have been removed since. One scan input misses the slew limit, and the recorded
-figures had to be renewed.
+parasitics it extracted itself. Within ``make signoff`` it gave SIGNOFF FAIL with 27 checks passed. Every slack
+was met, the APB forward window included, and ``slack`` failed only because ``signoff/pending`` still held the
+window's three rows of run M. One scan input missed the slew limit, and the recorded figures had moved. After the
+rows were replaced, a second run on the same database with ``--record`` gave SIGNOFF OPEN: 28 checks pass, the
+slack check among them with 42 of 42 items, and the only open check is ``electrical``, whose two rows (one pin,
+timed in both modes) stand in ``signoff/pending``. ``runs/signoff.csv`` holds that run's figures.
 
 .. code-block:: text
 
@@ -13,7 +15,7 @@ figures had to be renewed.
    PASS  crossings    7 of 7 items passed
    PASS  equiv        6 of 6 items passed
    FAIL  electrical   11 of 13 items passed
-   FAIL  slack        42 of 45 items passed
+   FAIL  slack        42 of 45 items passed (before the stale rows were removed)
    PASS  lvs          7 of 7 items passed
    PASS  clocks       16 of 16 items passed
    PASS  routing      6 of 6 items passed
@@ -24,6 +26,8 @@ figures had to be renewed.
    fail pending/output_setup/func/SS: nothing fails under the pending row viu:slack:output_setup/func/SS
    fail wire_length_um: 1.7761e+05, recorded as 1.7263e+05 (within 3.45e+03)
    figures: setup_slack_ns=0.001652 hold_slack_ns=0.001522 power_mw=82.437
+
+   SIGNOFF OPEN viu (not signed off): 28 passed; open: electrical
 
 Figures of the run: 39,297 placed cells, 59.4% utilization with the register files, 0 router violations,
 0 DRC violations in the 36 of 140 windows that the deck sampled, static drop 1.34% (9.4 mV) on VSS and 1.16% on

@@ -9,8 +9,9 @@ configuration. The chip stacks four copies north to south.
 <img src="runs/final/layout.png" width="420" alt="Routed block">
 
 The block is **not signed off**. It is routed to GDS with every hand-off view. In the full sign-off run on the
-final database (run T) the slack check passes at every corner and mode, the APB forward window included, and
-`signoff/pending` lists what is still open, with the misses of the project's own scripts.
+final database (run T) the verdict is SIGNOFF OPEN: 28 checks pass, slack among them at every corner and mode
+with the APB forward window, and the only open check is one scan input's slew. `signoff/pending` lists it with
+the misses of the project's own scripts.
 
 ## Targets and results
 
