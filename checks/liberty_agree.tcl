@@ -3,24 +3,30 @@ source [file join [file dirname [info script]] common.tcl]
 
 set db [check_setting CHECK_DB build/flow/6_final.odb]
 set spef [check_setting CHECK_SPEF build/signoff/viu/parasitics/CORNER.spef]
-set lib_pattern [check_setting CHECK_LIB build/flow/viu_CORNER.lib]
+set lib_pattern [check_setting CHECK_LIB build/flow/viu_MODE_CORNER.lib]
 set sdc [check_setting CHECK_SDC constraints/viu_views.sdc]
 set absolute_tolerance 10.0
 set relative_tolerance 0.03
 
-# Run each corner in a session of its own
+# Run each corner and mode in a session of its own
+# The modes differ in their arcs, because test_mode takes the resets past their synchronizers and scan_en
+# turns the data inputs of the scan flops off.
 if {![info exists ::env(CHECK_CORNER)]} {
   puts "liberty_agree: database $db, parasitics $spef, views $lib_pattern, constraints $sdc"
   set sessions {}
   foreach corner [check_setting CHECK_CORNERS "SS TT FF"] {
-    lappend sessions $corner [list CHECK_CORNER=$corner CHECK_DB=$db CHECK_SPEF=$spef CHECK_LIB=$lib_pattern CHECK_SDC=$sdc]
+    foreach mode [check_setting CHECK_MODES "func shift"] {
+      lappend sessions "$corner $mode" [list CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_DB=$db CHECK_SPEF=$spef \
+        CHECK_LIB=$lib_pattern CHECK_SDC=$sdc]
+    }
   }
   run_sessions [info script] $sessions
   finish_checks
 }
 
 set corner $::env(CHECK_CORNER)
-set lib [string map [list CORNER $corner] $lib_pattern]
+set mode $::env(CHECK_MODE)
+set lib [string map [list CORNER $corner MODE $mode] $lib_pattern]
 require_file $lib "view"
 require_file $db "database"
 require_file $sdc "constraints"
@@ -28,7 +34,7 @@ require_file $sdc "constraints"
 # Read the view's pins and arcs
 # Each arc keeps its pin, related pin, type and the tables of its timing group, with the template axes
 # for tables that give no index of their own.
-puts "liberty_agree: $corner corner, view $lib"
+puts "liberty_agree: $corner corner, $mode mode, view $lib"
 set channel [open $lib]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -151,6 +157,7 @@ read_db $db
 read_corner_libraries $corner
 read_corner_parasitics $corner $spef
 set ::clock_tree_built 1
+set ::views_mode $mode
 read_sdc $sdc
 
 # Take off what the view leaves out
@@ -165,6 +172,29 @@ set port_clocks [dict create]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     dict set port_clocks [get_full_name $source] [get_name $clock]
+  }
+}
+
+# Clock the asynchronous inputs
+# The resets have no input delay, so the block times only their bounds to the synchronizers, while the view
+# gives setup and hold against every register they reach (all of them in shift, where test_mode takes the
+# resets past their synchronizers). Each input that starts no clocked path gets an input delay of 0 on the
+# clock of its arcs, so that the block times the same paths.
+foreach arc $arcs {
+  set pin [dict get $arc pin]
+  if {[lsearch {setup_rising hold_rising} [dict get $arc type]] < 0 || ![dict exists $port_clocks [dict get $arc related]]} {
+    continue
+  }
+  set clocked 0
+  foreach path [find_timing_paths -from [get_ports $pin] -unconstrained -group_path_count 1] {
+    set start_clock [get_property $path startpoint_clock]
+    if {$start_clock != "NULL" && $start_clock != ""} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    set_input_delay 0 -clock [get_clocks [dict get $port_clocks [dict get $arc related]]] [get_ports $pin]
+    puts "Input delay 0 on $pin, which starts no clocked path"
   }
 }
 

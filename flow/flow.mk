@@ -9,9 +9,11 @@ export FLOW_SDC
 RTL_FILES := $(addprefix rtl/,viu_sync.sv viu_reset_sync.sv viu_clock_gate.sv viu_sram.sv viu_input.sv \
   viu_splat.sv viu_bank.sv viu_readout.sv viu_normalize.sv viu_blend.sv viu_regs.sv viu_cdc.sv viu.sv)
 FLOW_COMMON := flow/scripts/settings.tcl flow/scripts/libraries.tcl flow/scripts/constraints.tcl
-FLOW_VIEWS := $(foreach corner,SS TT FF,$(FLOW_BUILD)/viu_$(corner).lib $(FLOW_BUILD)/6_final_$(corner).spef) \
+FLOW_VIEWS := $(foreach corner,SS TT FF,$(FLOW_BUILD)/viu_func_$(corner).lib $(FLOW_BUILD)/viu_shift_$(corner).lib \
+    $(FLOW_BUILD)/6_final_$(corner).spef) \
   $(FLOW_BUILD)/viu.lef $(foreach mode,func shift,$(FLOW_BUILD)/6_final_$(mode).sdc) \
-  $(foreach corner,SS FF,$(FLOW_BUILD)/reports/6_final_corner_$(corner).log)
+  $(foreach corner,SS TT FF,$(FLOW_BUILD)/reports/6_final_corner_$(corner).log) \
+  $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final_pins.rst
 
 # Synthesis settings on make's command line
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin, and the clock
@@ -189,11 +191,18 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 # Hand-off views, one corner or mode to a session
 # With several corners loaded, a timing model would take the slow corner's clock-to-output at the others.
 
-$(FLOW_BUILD)/viu_%.lib $(FLOW_BUILD)/6_final_%.spef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl \
+# The functional session extracts the wires, and the shift session of the same corner reads them.
+$(FLOW_BUILD)/viu_func_%.lib $(FLOW_BUILD)/6_final_%.spef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl \
     flow/scripts/corner_libraries.tcl constraints/viu_views.sdc constraints/viu_func.sdc
-	set -o pipefail; VIEW_CORNER=$* $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/views_func_$*.log
 
-$(FLOW_BUILD)/viu.lef: $(FLOW_BUILD)/viu_TT.lib
+$(FLOW_BUILD)/viu_shift_%.lib: $(FLOW_BUILD)/6_final_%.spef flow/scripts/views.tcl flow/scripts/corner_libraries.tcl \
+    constraints/viu_views.sdc constraints/viu_shift.sdc
+	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/views_shift_$*.log
+
+$(FLOW_BUILD)/viu.lef: $(FLOW_BUILD)/viu_func_TT.lib
 
 # Clock and feedthrough report of the final block, one corner to a session
 $(FLOW_BUILD)/reports/6_final_corner_%.log: $(FLOW_BUILD)/6_final_%.spef flow/scripts/corner_report.tcl \

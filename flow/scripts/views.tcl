@@ -1,18 +1,24 @@
-# Parasitics and timing model of one corner
+# Parasitics and timing model of one corner and mode
 source flow/scripts/settings.tcl
 set_thread_count $thread_count
 set process $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set view $build_dir/viu_${mode}_$process.lib
 read_db $build_dir/6_final.odb
 source flow/scripts/corner_libraries.tcl
 
-# Extract the routed wires and time with them
-# extract_parasitics alone leaves the timer without the wires, so they are read back from the SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final_$process.spef
+# Extract the routed wires in the functional session and time with them
+# extract_parasitics alone leaves the timer without the wires, so they are read back from the SPEF. The
+# shift session reads the functional session's SPEF.
+if {$mode == "func"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_final_$process.spef
+}
 read_spef $build_dir/6_final_$process.spef
 
-# Read the functional constraints without driving cells, with the tree built
+# Read the mode's constraints without driving cells, with the tree built
 set ::clock_tree_built 1
+set ::views_mode $mode
 read_sdc constraints/viu_views.sdc
 set_propagated_clock [all_clocks]
 
@@ -31,7 +37,7 @@ set_clock_latency -source 0 [all_clocks]
 # output the capacitance of its own wire, and the chip's timer adds its load to that.
 set_load 0 [all_outputs]
 read_spef $build_dir/6_final_$process.spef
-write_timing_model -library_name viu_$process -cell_name viu $build_dir/viu_$process.lib
+write_timing_model -library_name viu_${mode}_$process -cell_name viu $view
 
 # Time the clock feedthrough without clocks
 # write_timing_model writes no combinational arc from a clock input, and it relates the arcs of a port that
@@ -39,11 +45,11 @@ write_timing_model -library_name viu_$process -cell_name viu $build_dir/viu_$pro
 # apb_pclk_out as a combinational arc, which then replaces the apb_pclk_out group of the first model.
 delete_generated_clock [get_clocks apb_pclk_fwd]
 delete_clock [all_clocks]
-set unclocked_file $build_dir/viu_${process}_unclocked.lib
-write_timing_model -library_name viu_$process -cell_name viu $unclocked_file
+set unclocked_file $build_dir/viu_${mode}_${process}_unclocked.lib
+write_timing_model -library_name viu_${mode}_$process -cell_name viu $unclocked_file
 
 # Read both models as lines
-set channel [open $build_dir/viu_$process.lib]
+set channel [open $view]
 set model [split [read $channel] "\n"]
 close $channel
 set channel [open $unclocked_file]
@@ -75,15 +81,15 @@ set last [lsearch -exact -start $first $model "    \}"]
 set model [lreplace $model $first $last {*}$feedthrough]
 set first [lsearch -regexp $model {^  lu_table_template\(}]
 set model [linsert $model $first {*}$template_lines]
-set channel [open $build_dir/viu_$process.lib w]
+set channel [open $view w]
 puts -nonewline $channel [join $model "\n"]
 close $channel
-puts "Replaced the apb_pclk_out group of $build_dir/viu_$process.lib with the arc from apb_pclk_in"
+puts "Replaced the apb_pclk_out group of $view with the arc from apb_pclk_in"
 
-# Write the abstract once, from the typical session
+# Write the abstract once, from the typical functional session
 # M7 belongs to the chip, so the abstract blocks it only at the landing pads of the supply via stacks, taken
 # from a second abstract of the exact shapes. Every other layer that the block uses is blocked whole.
-if {$process == "TT"} {
+if {$process == "TT" && $mode == "func"} {
   # Keep both abstracts out of the DEF's folder, whose LEF files the GDS stream reads too
   set bloated_lef $build_dir/reports/viu_bloated.lef
   set shapes_lef $build_dir/reports/viu_shapes.lef
