@@ -67,12 +67,16 @@ report_checks -path_delay max -format slack_only
 report_checks -path_delay min -format slack_only
 
 # Report the worst slews on the scan nets
-# The scan nets are the SI pins of the scan flops and the pins of the port buffers at scan_in and scan_out.
+# The scan nets are the SI and SE pins of the scan flops, the SE pins of the clock gates and the pins of the
+# port buffers at scan_in and scan_out.
 set scan_pins {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend scan_pins $name/SI
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend scan_pins $name/SI $name/SE
+  } elseif {[string match ICG* $master]} {
+    lappend scan_pins $name/SE
   } elseif {[regexp {^scan_(input|output)_[0-9]+$} $name]} {
     lappend scan_pins $name/A
   }
