@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/viu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model-test cases cases-check function early ci signoff
+.PHONY: model-test cases cases-check function stack-commit early ci signoff
 
 # Run the reference model's unit tests
 model-test:
@@ -21,9 +21,15 @@ cases-check:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
+# Commit four stacked copies by broadcast in an RTL simulation
+stack-commit:
+	@mkdir -p build/checks
+	set -o pipefail; STACK_COMMIT_WORK=build/checks/stack_commit checks/stack_commit.sh 2>&1 \
+	  | tee build/checks/stack_commit.log
+
 # Check constraints and taps on the placed database
 early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 # Run everything that continuous integration runs
-ci: model-test cases-check fourstate function ci-flow early check-floorplan
+ci: model-test cases-check fourstate stack-commit function ci-flow early check-floorplan

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row below
 is a fault that they showed with a concrete case, the fix that went into the plan, and the test or run that covers
-it. The runs named here are bench runs (``+test=NAME``) or flow runs recorded in the run table.
+it. The runs named here are bench runs (``+test=NAME``), the stack simulation, or flow runs recorded in the run
+table.
 
 Findings of the first review
 ----------------------------
@@ -125,9 +126,9 @@ before the RTL was written, and each has a bench run that passes on the RTL.
      - A broadcast COMMIT just before a frame start could apply one frame apart in the four copies
      - medium
      - The interface forbids a broadcast COMMIT in the 2 us before a frame start, and STATUS gives the frame count
-       so software can time the write. A single-copy bench cannot show the case, and no four-copy simulation was
-       run
-     - ``commit`` (the broadcast write and the frame count)
+       so software can time the write. In the stack simulation every write outside the interval loads on one frame
+       in all four copies, and a write 22 ns before a frame start loads one frame apart
+     - ``commit`` (the broadcast write and the frame count), the stack simulation (``make stack-commit``)
    * - R-5
      - An early tuser in mid-line either left old entries in the window or lost the new frame's first row
      - medium

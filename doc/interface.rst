@@ -323,8 +323,10 @@ queued one, each at a frame start. Register writes after a ``COMMIT`` never reac
 A ``COMMIT`` takes effect at the first frame start that comes at least 2 us after the write, provided that
 ``STATUS[0]`` was clear before the write. It may take effect at an earlier frame start within those 2 us. To switch
 all four copies on the same frame, wait until ``STATUS[0]`` is clear in every copy, then write ``COMMIT`` once with
-all four select bits high, at least 2 us before the frame start and after the frame count has moved, so that the
-write is far from both frame starts. A broadcast write in the 2 us before a frame start is not allowed, because each
+all four select bits high. Time the write from one copy's frame count, which reaches ``STATUS`` within four APB
+cycles of a frame start: read ``STATUS`` until the count changes, and write at once. The write is then at least
+2 us before the next frame start and far from both. The 2 us count from the access phase in which the bus master
+sees ``PREADY`` high. A broadcast write in the 2 us before a frame start is not allowed, because each
 copy synchronizes it separately and the copies can then differ by one frame.
 
 Collisions

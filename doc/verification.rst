@@ -56,6 +56,94 @@ select rotation, every feedthrough, the OR of the return chain, PREADY during an
 output beat leaves while the core is in reset. The workload run prints ``FIGURE cycles_per_pixel`` and
 ``FIGURE latency_cycles``.
 
+Stack of four copies
+^^^^^^^^^^^^^^^^^^^^
+
+The stack simulation checks the broadcast ``COMMIT`` rule of the interface description (section Configuration
+commit) on four copies of the RTL. It runs in continuous integration, and you can start it alone:
+
+.. code-block:: sh
+
+   make stack-commit
+
+The stack testbench connects the copies as the chip abuts them, with the largest delays that the budgets allow:
+150 ps from ``apb_pclk_in`` to ``apb_pclk_out``, 50 ps more on every other forward output, and 400 ps a return hop.
+Copy 3 therefore sees its APB clock 450 ps and its request 600 ps after copy 0. The copies share ``core_clk`` and
+both input streams, which send one line a frame at the shortest line period of 8,224 cycles. The bus master writes
+every set with all four select bits high, reads it back from each copy, and writes ``COMMIT`` at a set time before a
+frame start. In the two software cases it follows the rule itself: it polls ``STATUS`` of each copy through its own
+select until ``STATUS[0]`` is clear in all four and every frame count has moved, and only then writes. The second of
+them starts while the first set is still pending.
+
+At every frame start the bench reads the active set and the frame count of each copy through the hierarchy, and
+after each case it reads ``STATUS`` from every copy. A write outside the 2 us before a frame start must be loaded by
+all four copies at the next frame start, and every frame count must equal the frames sent. A write inside those 2 us
+is reported, and it fails only if a copy loads it at neither of the next two frame starts. For the last inside case
+the bench holds the next line until copy 0's synchronizer has caught the request at a core edge that copy 3's has
+missed, and starts the line in that cycle.
+
+The run below was made with Verilator 5.046 and the default delays. It simulates 116 us and 16 frames, and takes
+about 25 s, of which the build takes 22 to 24 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Write ends before the frame start
+     - Frame taken by copies 0, 1, 2, 3
+     - Result
+   * - First set
+     - 3.002 us
+     - 1, 1, 1, 1
+     - pass
+   * - Well after a frame start
+     - 6.436 us
+     - 2, 2, 2, 2
+     - pass
+   * - Three microseconds before
+     - 3.001 us
+     - 3, 3, 3, 3
+     - pass
+   * - Just outside the interval
+     - 2.005 us
+     - 4, 4, 4, 4
+     - pass
+   * - Software rule
+     - 7.309 us
+     - 6, 6, 6, 6
+     - pass
+   * - Software rule, first set pending
+     - 7.298 us
+     - 8, 8, 8, 8
+     - pass
+   * - Just inside the interval
+     - 1.998 us
+     - 9, 9, 9, 9
+     - reported
+   * - One microsecond before
+     - 1.002 us
+     - 11, 11, 11, 11
+     - reported
+   * - At the synchronizer, first try
+     - 23 ns
+     - 13, 13, 13, 13
+     - reported
+   * - At the synchronizer, second try
+     - 22 ns
+     - 15, 16, 16, 16
+     - reported
+
+Every write outside the interval was loaded on one frame by all four copies, and ``STATUS`` showed the frames sent
+in every copy after every case. In the RTL a write that ends 23 ns before a frame start still reaches every copy in
+time, so the 2 us interval leaves wide room for software. The second try at the synchronizer split the stack by one
+frame, which is the case the interval rules out. In the first try no core edge fell between the requests of copy 0
+and copy 3, so the line started once copy 0 had the request and all four copies loaded on one frame.
+
+You can change the delays and the select of the ``COMMIT`` write with plusargs in ``STACK_COMMIT_PLUSARGS``
+(``+clock_hop_ps=``, ``+forward_lag_ps=``, ``+return_hop_ps=``, ``+commit_select=``). With
+``+commit_select=7`` the write leaves out copy 3, and the run fails on every case because copy 3 never loads a
+set.
+
 Results
 -------
 
@@ -85,8 +173,9 @@ Known weaknesses
        the control outputs after reset.
    * - Scan
      - The bench does not exercise scan. The scan shift simulation runs on the final netlist.
-   * - Broadcast COMMIT across four copies
-     - Only one copy is simulated, so the timing rule of a broadcast COMMIT is specified and not simulated.
+   * - Feedthrough delays in the stack simulation
+     - The stack simulation takes fixed delays at the ends of their budgets. The delays of the routed block are
+       checked by the stack timing, not simulated.
    * - ``tuser`` 64 to 99 cycles after a core reset
      - The specification leaves the outcome open, and no run places a ``tuser`` there.
    * - Frame start 27 to 33 cycles after an APB reset with a waiting status copy, or 14 to 26 cycles before the reset
