@@ -102,7 +102,7 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_STAMPS)/place
 
 # Scan chain stitching
 $(FLOW_STAMPS)/stitch: $(FLOW_BUILD)/5_place.odb FORCE
-	$(call flow_stamp,$< flow/scripts/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/stitch.tcl flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_SDC))
 
 $(FLOW_BUILD)/5_2_stitch.odb: $(FLOW_STAMPS)/stitch
 	$(call flow_stage,flow/scripts/stitch.tcl,5_2_stitch)

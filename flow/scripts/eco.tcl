@@ -184,6 +184,43 @@ foreach net [$block getNets] {
 }
 puts "Clock leaves given the SL flavour: $leaf_swaps"
 
+# Give the SL flavour to the drivers of slow signal nets
+# The full route can lengthen the net of a weak driver (run Y: an AOI22x1 with 18 fF of wire read 324.5 ps at
+# SS in the sign-off extraction, against the cells' 320 ps limit). A signal net whose slowest input pin passes
+# 288 ps at SS, 90% of that limit, has its driver take the SL flavour, which keeps its outline and wires.
+# Registers keep their flavour, as in the setup swaps below.
+set slew_goal 288.0
+set driver_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver == "" || [[$driver getMaster] isBlock] || [dict exists $feedthrough_cells [$driver getName]]} {
+    continue
+  }
+  set name [[$driver getMaster] getName]
+  if {![regexp {_(L|R)$} $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $slew_goal} {
+    swap_flavour $driver SL
+    lappend swaps [list [$driver getName] [[$driver getMaster] getName]]
+    puts [format "Net %s at %.1f ps: driver %s to SL" [$net getName] $worst $name]
+    incr driver_swaps
+  }
+}
+puts "Slow net drivers given the SL flavour: $driver_swaps"
+
 # Swap the worst path's cells to SLVT until setup holds a margin
 # repair_timing destroys the wires of every net on a cell that it swaps, so the swaps are made here with
 # swapMaster, which keeps them, and the extracted wires stay valid. Clock cells, registers and the

@@ -4,6 +4,7 @@ set_thread_count $thread_count
 read_db $build_dir/5_place.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
+source flow/scripts/netlist_procs.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -252,6 +253,62 @@ foreach inst [concat $core_flops $apb_flops] {
 if {$loose > 0} {
   error "$loose scan flops are not stitched"
 }
+
+# Split the large scan-enable leaves
+# Placement buffers scan_en into leaves of up to 73 SE pins. The detailed router takes such a leaf far past
+# its global-route length inside its cluster (run Y, 72 pins: under 266 ps estimated, 297.3 ps routed at SS),
+# so each leaf is split by x into groups of at most 24 pins, each behind a copy of the leaf's buffer at the
+# group's centre.
+set leaf_pins 24
+set split_leaves 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match {BUF*} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] <= $leaf_pins} {
+    continue
+  }
+
+  # Give each group its own buffer and net
+  set driver [net_driver $net]
+  set master [expr {[string match {BUF*} [[$driver getMaster] getName]] ? [$driver getMaster] : [$db findMaster BUFx4f_ASAP7_75t_R]}]
+  set groups [expr {([llength $sinks] + $leaf_pins - 1) / $leaf_pins}]
+  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "scan_enable_split_[incr split_leaves]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $leaf
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "Scan-enable buffers added: $split_leaves"
 
 # Buffer the long scan wires and legalize
 global_connect
