@@ -290,9 +290,9 @@ while {[llength $nets] > 0} {
   set sinks [lsort -integer -index 0 $sinks]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set name "scan_enable_split_[incr split_leaves]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set leaf [odb::dbNet_create $block $name]
+    incr split_leaves
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_$split_leaves"]
+    set leaf [odb::dbNet_create $block "scan_enable_leaf_$split_leaves"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $leaf
     set sum_x 0
