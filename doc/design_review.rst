@@ -63,7 +63,7 @@ Findings of the first review
      - medium
      - Each forward output lags ``apb_pclk_out`` by 0 to 50 ps, APB inputs are signed off at -max 2.15 ns and
        -min 0, and the clock feedthrough is at most 150 ps
-     - Sign-off timing in ``func`` (run W), four-copy stack timing at SS and FF with flat netlists (run W)
+     - Sign-off timing in ``func`` (run AA), four-copy stack timing at SS and FF with flat netlists (run AA)
    * - DR-9
      - An east output timed from the clock port had about 60 ps left after 350 ps of insertion
      - none

@@ -4,8 +4,8 @@ Integration notes
 You place four copies of ``viu`` in a column, north to south, so that each copy's south APB pins abut the north
 pins of the copy below. Every forward APB pin on the north edge has its twin on the south edge at the same x, and
 every return pin on the south edge has its twin on the north edge, so the copies connect by abutment with no
-wiring of your own. The figures on this page come from run W, the final database of the flow, and the table in
-Figures of run W collects them.
+wiring of your own. The figures on this page come from run AA, the release build of the flow, and the table in
+Figures of run AA collects them.
 
 Stack
 -----
@@ -76,8 +76,8 @@ to 150 ps later against its register clock than copy 0 does. Each copy is signed
 keeps the hold of every copy at least that of copy 0. The design plan derives this window in its section APB
 feedthroughs.
 
-The four-copy stack timing of run W, from flat netlists with the port wires joined at each abutment, meets setup
-and hold at SS and FF. The table in Figures of run W gives the lag at each copy, the worst request hold and the
+The four-copy stack timing of run AA, from flat netlists with the port wires joined at each abutment, meets setup
+and hold at SS and FF. The table in Figures of run AA gives the lag at each copy, the worst request hold and the
 slack of the bottom copy's read path. That timing clocks the master at copy 0's APB registers and leaves out your
 wiring between copy 0 and the master, which must fit in the read path's slack.
 
@@ -111,7 +111,7 @@ its registers, so you balance ``core_clk`` to the block's insertion delay. The s
 tree to their four ``core_clk`` pins alike. The Liberty views carry the clock tree path of each corner for
 your timer.
 
-.. list-table:: Core clock in run W
+.. list-table:: Core clock in run AA
    :header-rows: 1
 
    * - Corner
@@ -121,22 +121,22 @@ your timer.
      - Spread from the earliest early arrival
      - Source
    * - SS
-     - 244.9 ps
-     - 285.1 ps
-     - 40.2 ps
-     - 73.5 ps
+     - 242.9 ps
+     - 284.6 ps
+     - 41.7 ps
+     - 74.7 ps
      - Flow corner report at SS, ``check-clock-tree``
    * - TT
-     - 177.2 ps
-     - 209.7 ps
-     - 32.5 ps
-     - 55.8 ps
-     - ``check-clock-tree``
+     - 175.8 ps
+     - 209.4 ps
+     - 33.6 ps
+     - 56.6 ps
+     - Flow corner report at TT, ``check-clock-tree``
    * - FF
-     - 139.5 ps
-     - 168.6 ps
-     - 29.1 ps
-     - 47.1 ps
+     - 138.3 ps
+     - 168.2 ps
+     - 30.0 ps
+     - 47.8 ps
      - Flow corner report at FF, ``check-clock-tree``
    * - Limit
      -
@@ -184,7 +184,7 @@ Power
 The block has one power pin, ``VDD``, and one ground pin, ``VSS``. Each is a set of straps on M9, running north
 to south, and on M8, running east to west over the block's M6 straps.
 
-.. list-table:: Supply pins in the abstract of run W
+.. list-table:: Supply pins in the abstract of run AA
    :header-rows: 1
 
    * - Pin
@@ -200,14 +200,14 @@ to south, and on M8, running east to west over the block's M6 straps.
 The straps of the two nets alternate, 5.4 um apart on M9 and 2.7 um apart on M8.
 
 M7 belongs to the chip. The block's only M7 shapes are the landing pads of the via stacks that join its M6 straps
-to M8 and M9, and the abstract blocks M7 at those pads alone. The abstract of run W has 413 pads of 0.63 by 0.26
+to M8 and M9, and the abstract blocks M7 at those pads alone. The abstract of run AA has 413 pads of 0.63 by 0.26
 um. The pads stand in 25 columns under the M9 straps, 5.4 um apart, so your M7 wiring can cross the block between
 the columns.
 
 The block's static drop is analysed with ideal supplies on its M9 pin shapes and with each register file taken
-at 2.0 mW. The specification allows 2% per rail, and run W gives 1.34% on ``VSS`` and 1.16% on ``VDD``. The drop
+at 2.0 mW. The specification allows 2% per rail, and run AA gives 1.34% on ``VSS`` and 1.16% on ``VDD``. The drop
 of your grid, from the chip's supply to the block's pins, adds to the block's own at every cell. You budget your
-part either as the rest of the 2%, which is 0.66% on ``VSS`` and 0.84% on ``VDD`` for run W, or within the limit
+part either as the rest of the 2%, which is 0.66% on ``VSS`` and 0.84% on ``VDD`` for run AA, or within the limit
 that your own level sets for its grid. Connect every M9 strap of each copy, because the analysis feeds them all.
 
 Scan
@@ -215,7 +215,7 @@ Scan
 
 Each copy has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. Chains 0 to 6 hold
 core flops and shift on ``core_clk``. Chain 7 holds the APB flops and shifts on ``apb_pclk_in``, so no chain
-crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run W gives the length of
+crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run AA gives the length of
 each chain and which chains invert. A chain inverts when ``scan_out[k]`` gives the complement of the bit that
 entered ``scan_in[k]``.
 
@@ -294,7 +294,7 @@ combinational arc from ``apb_pclk_in`` to ``apb_pclk_out``, so your timer can fo
 
 ``make check-liberty-agree`` compares every arc of the six views with the same path on the routed block, timed
 with the sign-off extraction of that corner and the constraints of that mode, and requires them to agree within 10 ps or 3%, whichever is larger.
-The table in Figures of run W gives the largest difference at each corner.
+The table in Figures of run AA gives the largest difference at each corner.
 
 The register file, ``fakeregfile_64x64``, has a typical Liberty view only. The block reads that view at SS and FF
 as well, and at every corner it takes a derate of its own in place of the 5% of every other cell. Its early and
@@ -304,17 +304,17 @@ block's power and static drop, which include the register files' power. No arc o
 ends at a register file, so the views use no register file timing, but the core slack behind them is an
 estimate.
 
-Figures of run W
-----------------
+Figures of run AA
+-----------------
 
-The run record Full sign-off (run W) describes the run. Figures marked as estimates include the register file.
+The run record Release sign-off (run AA) describes the run. Figures marked as estimates include the register file.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run W
+     - Run AA
      - Source
    * - ``apb_pclk_in`` to ``apb_pclk_out`` at SS
      - 150 ps
@@ -322,32 +322,32 @@ The run record Full sign-off (run W) describes the run. Figures marked as estima
      - ``check-clock-tree``
    * - Forward lag of one copy
      - 0 to 50 ps
-     - 17.3 to 45.2 ps at SS, 9.5 to 22.8 ps at FF
+     - 17.3 to 45.3 ps at SS, 9.5 to 22.4 ps at FF
      - ``check-block-targets``
    * - Return chain, ``_in`` to ``_out`` at SS
      - 400 ps
-     - 252.4 ps
+     - 246.4 ps
      - ``check-block-targets``
    * - Stack lag at copies 1, 2 and 3 at SS
      - 0 to 50, 100 and 150 ps
-     - 14.4 to 42.3, 41.8 to 94.7 and 69.0 to 143.7 ps
+     - 13.6 to 42.4, 40.2 to 94.7 and 66.7 to 143.7 ps
      - ``check-stack-timing``
    * - Stack lag at copies 1, 2 and 3 at FF
      - 0 to 50, 100 and 150 ps
-     - 6.2 to 20.4, 17.4 to 47.7 and 28.6 to 74.9 ps
+     - 6.1 to 20.1, 17.5 to 47.1 and 28.7 to 74.1 ps
      - ``check-stack-timing``
    * - Worst request hold in the stack (copy 0)
      - 0
-     - +63.3 ps at SS, +29.7 ps at FF
+     - +66.9 ps at SS, +30.8 ps at FF
      - ``check-stack-timing``
    * - Bottom copy's read path to the master (copy 3)
      - 0
-     - +3,804.8 ps at SS, +4,250.9 ps at FF
+     - +3,827.3 ps at SS, +4,262.7 ps at FF
      - ``check-stack-timing``
    * - ``core_clk`` setup at SS and hold at FF, estimate
      - 0
-     - +28.2 ps, +3.4 ps
-     - Flow corner reports
+     - +26.8 ps, +4.7 ps
+     - Sign-off ``slack``
    * - Static drop on ``VSS``, estimate
      - 2%
      - 1.34% (9.4 mV)
@@ -370,5 +370,5 @@ The run record Full sign-off (run W) describes the run. Figures marked as estima
      - Scan stitching
    * - Liberty against the routed block, largest difference
      - 10 ps or 3%
-     - 3.9 ps at SS, 4.3 ps at TT, 4.6 ps at FF
+     - 4.2 ps at SS, 4.6 ps at TT, 4.8 ps at FF, the same in both modes
      - ``check-liberty-agree``

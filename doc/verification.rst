@@ -147,7 +147,7 @@ set.
 Results
 -------
 
-The RTL is frozen at commit fe61571. In the full sign-off run on the final block (run W), the twelve bench runs
+The RTL is frozen at commit fe61571. In the release sign-off run on the final block (run AA), the twelve bench runs
 pass on the RTL and on the synthesized and final netlists, coverage reaches 100% of lines and 98.4% of branches,
 and the mutant checks catch 30 of 30 over all modules and 19 of 20 in control logic. The final netlist is proved
 equal to the synthesized one and matches the RTL. The workload gives 2.0 cycles per output pixel and a latency of
@@ -175,7 +175,12 @@ Known weaknesses
      - The bench does not exercise scan. The scan shift simulation runs on the final netlist.
    * - Feedthrough delays in the stack simulation
      - The stack simulation takes fixed delays at the ends of their budgets. The delays of the routed block are
-       checked by the stack timing, not simulated.
+       checked by the stack timing, not simulated. The simulation cannot show a forward lag over its budget:
+       runs outside the default with 100 ps and 1.5 ns of lag a hop passed as well.
+   * - Width of the forbidden interval
+     - The 2 us before a frame start are far wider than the design needs. In the stack simulation a write 23 ns
+       before a frame start still loaded in all four copies together, and only a write at the synchronizer's edge
+       split them. No run measures the least safe distance.
    * - ``tuser`` 64 to 99 cycles after a core reset
      - The specification leaves the outcome open, and no run places a ``tuser`` there.
    * - Frame start 27 to 33 cycles after an APB reset with a waiting status copy, or 14 to 26 cycles before the reset

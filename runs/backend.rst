@@ -447,3 +447,114 @@ Its sign-off run and the project's scripts pass (see ``signoff.rst``). The scan 
 it. Its net is the output of ``scale[17]``, a ``SDFHx1`` that drives 19 functional loads, and it needs a stronger
 flop or a buffer before the route; the repair that run V made before the route gave this margin but moved a clock
 leaf, so it was not kept.
+
+Slew margin on the global routes (runs X and Y)
+-----------------------------------------------
+
+The scan input of run W was slow on the global routes already. Timed on run W's clock tree database with the
+global routes of its route stage, before any repair at that point, the two worst scan inputs read 314.3 and
+304.5 ps at SS, and ``repair_design`` left both alone because they were under the 320 ps limit. Its routed
+value of 299.8 ps is 5 ps under that estimate, so the cause was the repair's target and not the route.
+
+The same session showed the scan-enable tree at the edge too. Its leaves, which the corner report had not
+listed because it read only SI pins, were at 287.1 ps in run W. The corner report now lists the SE pins of the
+scan flops and clock gates with the SI pins.
+
+Run X repaired slew on the global routes to 10% inside the limit (``repair_design -slew_margin 10``), which
+cleared every scan input (the worst 269.6 ps on the global routes) for 62 buffers on 38 nets. Its routed
+block, read before the ECO stage, showed the scan-enable leaves 3 ps over their global-route estimate:
+
+.. code-block:: text
+
+   Scan net slews at SS: 9086 pins, worst five:
+     290.9 ps  u_splat_view1/clamp_colour[7]$_DFF_P_/SE
+     290.8 ps  u_input/view1_pixel[7]$_DFFE_PP_/SE
+
+Run X was stopped there. On the same global routes a 15% margin took the worst scan-enable leaf to 265.8 ps
+for 20 more buffers on 10 nets, and run Y is the full build with that margin.
+
+Run Y, a clean build of commit 9a4614c with the 15% margin, met every slack and gave ``OWN CHECKS PASS``, but its
+sign-off run failed ``electrical`` on a functional net:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst view1_bank[0].u_bank/_1933_/B 0.3245 ns (at most 0.32)
+   SIGNOFF FAIL viu (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+The net is the output of an ``AOI22x1`` with three loads and 17.9 fF, most of it wire. The ECO stage routes every
+net again, and its full route had lengthened this one after the last repair. The flow's own extraction put it
+just under the 320 ps limit, so the ECO stage, which repairs only what violates, left it. The scan-enable leaves
+of run Y read 287.9 ps at SS and 287.8 ps at FF on the final block. A slew that does not change with the
+corner is the wire's, and the leaves that reached it drive up to 72 SE pins each.
+
+Two changes followed, both on the cause. The stitching stage splits every scan-enable leaf of more than 24 SE
+pins by x into groups behind copies of its buffer, so that no leaf carries a long wire through its cluster (221
+buffers). The ECO stage, after its full route, gives the SL flavour to the driver of every signal net whose
+slowest input pin passes 288 ps at SS, 90% of the limit. A flavour swap keeps the cell's outline and every wire.
+Registers are left out, as in the setup swaps. Run Z made the split from the stitching stage on in a separate
+working tree. Its routed block, before the ECO stage, had no scan net over 258.7 ps at SS:
+
+.. code-block:: text
+
+   Scan net slews at SS: 9086 pins, worst five:
+     258.7 ps  normalize_lane[0].u_normalize/out_red[6]$_SDFF_PP1_/SI
+     249.5 ps  u_splat_view1/target_second_weight[0]$_DFF_P_/SI
+
+The ECO stage of run Z found the same ``AOI22x1`` net at 324.1 ps on its own extraction and gave its driver the SL
+flavour, after which the net read 245.4 ps and no pin of the block passed 280 ps at SS:
+
+.. code-block:: text
+
+   Net view1_bank\[0\].u_bank/_1178_ at 324.1 ps: driver AOI22x1_ASAP7_75t_R to SL
+   Slow net drivers given the SL flavour: 1
+   After 10 flavour swaps: setup 26.8 ps, hold 5.5 ps
+
+Its sign-off run then stopped in every check that reads the netlist, because the split buffers and their nets
+had been given the same names:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\scan_enable_split_1' because a signal with the same name was already created
+   fail SS: 221 of 39790 loaded nets have no or partial parasitics (unrouted or open?): scan_enable_split_189, ...
+
+The buffers are now ``scan_enable_buffer_N`` and their nets ``scan_enable_leaf_N``. With the names changed in a
+copy of run Z's final database, its sign-off run gave SIGNOFF PASS with 29 checks passed (the lock check does
+not apply in that working tree). The worst slew of the block was 269.5 ps at SS, and the worst scan net 255.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run W
+     - Run Y
+     - Run Z
+   * - Worst scan input (SI) at SS (ps), limit 320
+     - 299.8
+     - at most 287.5
+     - 255.1
+   * - Worst scan-enable pin (SE) at SS (ps)
+     - 287.1
+     - 287.9
+     - at most 243.4
+   * - Worst slew of any pin at SS, sign-off extraction (ps)
+     - 299.8
+     - 324.5
+     - 269.5
+   * - Window setup at SS and hold at FF (ps)
+     - +4.81, +1.49
+     - +4.90, +1.49
+     - +4.68, +1.46
+   * - core_clk skew at SS (ps), limit 80
+     - 40.2
+     - 41.5
+     - 41.7
+   * - Placed cells
+     - 39,363
+     - 39,391
+     - 39,500
+
+Run AA, the release run, built commit 2b90624 from a clean checkout. Its global routes, ECO swaps, window choice
+and every sign-off figure equal run Z's, with the new names, and ``make signoff`` gave SIGNOFF PASS with 30
+checks and ``OWN CHECKS PASS`` (see ``signoff.rst``). The shift-mode session of the Liberty script, given the
+functional views instead of the shift views of run W's database, failed as it should (82, 42 and 40 tables outside
+the tolerance in the clock-to-output, setup and hold arcs), and with the shift views it passes.

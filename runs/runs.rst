@@ -251,6 +251,47 @@ area without the register files.
      - 5,292 without the register files (59.5% with them)
      - 39,363 placed
      - :doc:`signoff`
+   * - X
+     - Route with slew repaired 10% inside the limit on the global routes, stopped before the ECO stage
+     - +29.9 (flow, routed)
+     - 0
+     - +4.5 (flow, routed)
+     - 0
+     - 0 router violations
+     - not recorded
+     - not recorded
+     - :doc:`backend`
+   * - Y
+     - Clean build of 9a4614c with a 15% margin, full sign-off: SIGNOFF FAIL on one net's slew (324.5 ps)
+     - +30.7 (core_clk, flow); window +4.90 at SS
+     - 0
+     - +4.4 (core_clk, flow); window +1.49 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,299 without the register files
+     - 39,391 placed
+     - :doc:`backend`
+   * - Z
+     - From stitching in a separate working tree with the scan-enable leaves split and slow drivers given SL,
+       sign-off after the split cells were renamed in its database
+     - +26.8 (core_clk); window +4.68 at SS
+     - 0
+     - +4.7 (core_clk, FF); window +1.46 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,288 without the register files (59.4% with them)
+     - 39,500 placed
+     - :doc:`backend`
+   * - AA
+     - Release 1.0: clean build of 2b90624, ``make signoff`` and the release bars, both SIGNOFF PASS
+     - +26.8 (core_clk); window +4.68 at SS
+     - 0
+     - +4.7 (core_clk, FF); window +1.46 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,288 without the register files (59.4% with them)
+     - 39,500 placed
+     - :doc:`signoff`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

@@ -8,38 +8,51 @@ configuration. The chip stacks four copies north to south.
 
 <img src="runs/final/layout.png" width="420" alt="Routed block">
 
-The block is signed off. `make signoff` on a clean checkout of commit 08dad40 rebuilt the block from synthesis
-to GDS (run W) and gave SIGNOFF PASS with every own script passing, the timing of four stacked copies at SS and
-FF among them, and with the figures recorded in `runs/signoff.csv`. That checkout had no locked limits beside it,
-so its lock check did not apply; in the working checkout, where the limits file is compared with the locked one,
-`make signoff` on the working build of run W gives SIGNOFF PASS with 30 checks passed. `signoff/pending` is
-empty.
+Release 1.0 is commit 2b90624. `make signoff` on a clean checkout of that commit, with an empty build folder,
+rebuilt the block from synthesis to GDS and the hand-off views (run AA) and gave SIGNOFF PASS with every one of the
+project's own scripts passing. `signoff run signoff/viu.toml --release` on that build then gave SIGNOFF PASS with 30 checks passed under the release bars, where an open item
+fails.
+[runs/signoff.rst](runs/signoff.rst) records both runs. Nothing is open in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Every figure comes from run AA on commit 2b90624.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 904 ps, setup at SS, hold at FF | core_clk setup +28.2 ps at SS, hold +3.4 ps at FF, extracted wires, one corner a session | W, flow corner report |
-| APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` | worst slack +4.8 ps setup at SS, +1.5 ps hold at FF; lag 17.3 to 45.2 ps at SS, 9.5 to 22.8 ps at FF | W, sign-off and own block target script |
-| Four stacked copies (APB) | one 5 ns cycle, request lag 0 to 50 ps a copy | lag at copy 3 69.0 to 143.7 ps at SS and 28.6 to 74.9 ps at FF (limit 150); request hold at least +63.3 ps at SS, +29.7 ps at FF; bottom copy's read path 3,804.8 ps of slack | W, own stack script |
-| Clock feedthrough | at most 150 ps at SS | 43.6 ps | W, own clock tree script |
-| Return chain | 400 ps pin to pin at SS | 252.4 ps | W, own block target script |
+| Core clock | 904 ps, setup at SS, hold at FF | core_clk setup +26.8 ps at SS, hold +4.7 ps at FF | sign-off `slack` |
+| APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` | worst slack +4.7 ps setup at SS, +1.5 ps hold at FF; lag 17.3 to 45.3 ps at SS, 9.5 to 22.4 ps at FF | sign-off `slack`, own block target script |
+| Four stacked copies (APB) | one 5 ns cycle, request lag 0 to 50 ps a copy | lag at copy 3 66.7 to 143.7 ps at SS and 28.7 to 74.1 ps at FF (limit 150); request hold at least +66.9 ps at SS, +30.8 ps at FF; bottom copy's read path 3,827.3 ps of slack | own stack script |
+| Broadcast COMMIT | every copy on the same frame outside the 2 us before a frame start | every write outside the interval loaded in all four copies on one frame | stack simulation |
+| Clock feedthrough | at most 150 ps at SS | 43.6 ps | own clock tree script |
+| Return chain | 400 ps pin to pin at SS | 246.4 ps | own block target script |
 | Throughput | 1 pixel every 2 cycles | 2.0 cycles per pixel | bench `workload` |
 | Latency | at most 288 cycles, fixed | 280 cycles for every pixel | bench `workload` and every run |
-| Insertion delay, skew | 350 ps, 80 ps | SS 244.9 to 285.1 ps, skew 40.2 ps; FF 139.5 to 168.6 ps, skew 29.1 ps | W, own clock tree script |
-| Clock trunk | LVT on M5 and M6 | 91.4% of the trunk's wire on M5 and M6 | W, own block target script |
-| Outline | 3:2 at 54% | 138.672 x 92.448 um (12,820 um2), 53.6% at the floorplan, 59.5% routed with the register files | E, W |
-| Cells | about 50,000 planned | 36,040 synthesized, 39,363 placed and routed | W |
-| SLVT | at most 32% of cells | 24.0% | W |
-| Slew | 320 ps at the data pins | worst scan input 299.8 ps at SS | W, sign-off and flow corner report |
-| Pin edges, twins, layers | as specified | 330 pins, 87 north/south pairs, no fault; signals on M2 to M6 | W |
-| Static IR drop | 2% per rail, 2.0 mW per register file | 1.34% (9.4 mV) on VSS, 1.16% on VDD | W, sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations in the sampled windows, 0 router violations, LVS pass | W |
-| Liberty against extracted timing | 10 ps or 3% | every arc within 4.6 ps at SS, TT and FF | W, own script |
+| Insertion delay, skew | 350 ps, 80 ps | SS 242.9 to 284.6 ps, skew 41.7 ps; TT 175.8 to 209.4 ps, skew 33.6 ps; FF 138.3 to 168.2 ps, skew 30.0 ps | own clock tree script |
+| Outline | 3:2 at 54% | 138.672 x 92.448 um (12,820 um2), 53.6% at the floorplan, 59.4% routed with the register files | floorplan, sign-off `placement` |
+| Cells | about 50,000 planned | 36,040 synthesized, 39,500 placed and routed | sign-off `size`, `placement` |
+| SLVT | at most 32% of cells | 24.0% | own block target script |
+| Slew | 320 ps at every pin | worst 269.5 ps at SS; worst scan net 255.1 ps at SS, 20% below the limit | sign-off `electrical`, flow corner report |
+| Pin edges, twins, layers | as specified | 330 signal pins, 87 north and south pairs, no fault; signals on M2 to M6 | own block target script, sign-off `routing` |
+| Clock trunk | LVT on M5 and M6 | 90.2% of the trunk's wire on M5 and M6 (at least 90%) | own block target script |
+| Static IR drop | 2% per rail, 2.0 mW per register file | 1.34% (9.4 mV) on VSS, 1.16% (8.1 mV) on VDD | sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations in the sampled windows, 0 router violations, LVS pass | sign-off `drc`, `routing`, `lvs` |
+| Liberty against extracted timing | 10 ps or 3% | every arc of both modes within 4.8 ps at SS, TT and FF | own Liberty script |
 
-Run W is the final database of this repository's flow, recorded in [runs/signoff.rst](runs/signoff.rst), and
-every run is listed in [runs/runs.rst](runs/runs.rst). The register file has a typical-only Liberty view, so
-every timing, power and drop figure that includes it is an estimate (derated by 10%).
+The register file has a typical-only Liberty view, so every timing, power and drop figure that includes it is an
+estimate, derated by 10%. Every run is listed in [runs/runs.rst](runs/runs.rst).
+
+## Open items and limits
+
+- The DRC deck runs on 36 of the die's 140 windows, as the sign-off command samples them. The other windows were
+  not checked.
+- One mutant survives in control logic (19 of 20 caught, bar 14). The verification notes give the reason.
+- The four-copy stack is timed from flat netlists of the final block, not from the Liberty views.
+- The stack simulation takes fixed feedthrough delays at the ends of their budgets, so it cannot show a lag over
+  budget, which the stack timing checks instead.
+- The specification gives no port budgets for shift mode or for the scan ports. `signoff/viu.toml` adds them:
+  the functional budgets apply in shift mode too, and the scan ports get 360 ps in and 450 ps out in `func` and
+  4.0 ns in `shift`.
 
 ## Tools
 
@@ -52,44 +65,36 @@ sign-off command of this machine, which judges the design against the specificat
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests, the bench cases held to the model, the bench with coverage and mutants through `signoff`, the flow through placement with its own checks, the early sign-off run and the floorplan check |
+| `make ci` | The test command: model unit tests, the bench cases held to the model, the four-state reset check, the stack simulation, the bench with coverage and mutants through `signoff`, the flow through placement with its own checks, the early sign-off run and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan flop swap and placement, each stage rerun when its inputs change |
 | `make function` | Bench, coverage and mutants on the RTL |
+| `make stack-commit` | RTL simulation of four stacked copies through broadcast COMMIT writes |
 | `make final` | Everything after placement: stitching, clock tree, routing, ECO, feedthrough flavours, final database and GDS |
-| `make views` | LEF, Liberty for SS, TT and FF, SPEF and SDC by mode, from the final database |
+| `make views` | GDS, netlist, pin order, LEF, Liberty for SS, TT and FF in both modes, SPEF for each corner and SDC for each mode, from the final database |
 | `make signoff` | Everything, then the sign-off command and the project's own scripts |
 | `make own-checks` | The project's own sign-off scripts on the final build |
 | `make cases` | Regenerate the bench cases from the reference model |
 
-## Status
+## Notes on the flow
 
 - The RTL is frozen at commit fe61571. The specification, reference model, testbench (12 runs), constraints of
-  both modes, the flow to GDS and the hand-off views are complete, and `make signoff` runs the sign-off command
-  and the project's own scripts on the rebuilt block.
-- Each scan chain starts and ends beside its ports on the east edge, so no scan wire crosses the block. The worst
-  scan input is 299.8 ps at SS, within the 320 ps limit but not 10% below it: its net is a functional output of
-  an `SDFHx1` with 19 other loads, and the repair that gave it margin before the ECO route (run V) moved a clock
-  leaf over its slew limit, so it was not kept.
+  both modes, the flow to GDS and the hand-off views are complete.
+- Each scan chain starts and ends beside its ports on the east edge. The stitching stage splits every
+  scan-enable leaf of more than 24 SE pins, and the route stage repairs slew to 15% inside the limit, so that no
+  scan net comes within 10% of the limit ([runs/backend.rst](runs/backend.rst), runs X to AA).
+- The ECO stage reroutes every net. Misses that only the new route shows are fixed after it with threshold
+  flavour swaps, which keep every wire: setup on the worst path, hold on the worst hold path, clock leaves whose
+  edge passes 60 ps at SS, and drivers of signal nets whose slew passes 288 ps at SS.
 - The four-copy stack is timed from the final netlist with the port wires of each abutment joined, and the
   window stage chooses the feedthrough flavours on both the block's constraints and one hop of a three-copy
-  stack ([runs/backend.rst](runs/backend.rst), runs U to W). The plan derives the window of one hop.
-- The ECO stage reroutes every net. Misses that only the new route shows are fixed after it with threshold
-  flavour swaps, which keep every wire: setup on the worst path, hold on the worst hold path, and clock leaves
-  whose edge passes 60 ps at SS.
+  stack. The plan derives the window of one hop.
 - OpenROAD's `write_timing_model` writes no arc from a clock input, so the view stage takes the `apb_pclk_in` to
   `apb_pclk_out` arc from a second model written without clocks, and it reads the SPEF again with the port loads
   at zero before each model, because the tool otherwise counts each output load twice. OpenSTA does not time a
   generated clock again after a cell swap in its source path, so the window stage times each flavour of the
   clock's feedthrough driver in a session of its own.
-- One mutant survives in control logic (19 of 20 caught, bar 14); the verification notes give the reason.
-- The specification gives no port budgets for shift mode or for the scan ports. `signoff/viu.toml` adds them:
-  the functional budgets apply in shift mode too, and the scan ports get 360 ps in and 450 ps out in `func` and
-  4.0 ns in `shift`.
-- The DRC deck runs on 36 of the die's 140 windows, as the sign-off command samples them; the other windows were
-  not checked.
-- The flow is deterministic at 8 threads: the clean rebuild gave the routed wires of the working build to the
-  byte and the same sign-off figures. Three feedthrough flavour choices differed, because the working build's
-  window stage had read tables of an earlier session, and the figures above are the clean rebuild's.
+- The flow is deterministic at 8 threads. A build in a separate working tree from the stitching stage (run Z)
+  and the clean build of run AA gave the same global routes and the same sign-off figures.
 
 ## Layout of the repository
 
@@ -98,7 +103,7 @@ sign-off command of this machine, which judges the design against the specificat
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | Simulation model of the register file macro |
 | `model/` | Reference model, its unit tests and the case generator |
-| `tb/` | Self-checking testbench |
+| `tb/` | Self-checking testbench and the four-copy stack testbench |
 | `tests/cases/` | Bench cases written by the generator |
 | `constraints/` | SDC by mode |
 | `flow/` | Synthesis settings and the flow's Tcl stages |
