@@ -40,9 +40,11 @@ set block [ord::get_db_block]
 # Let the clock through the gates in shift mode
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every gated
 # register without an arrival. The value moves from the scan_en port to the SE pins of the scan flops, so
-# the gates' SE pins are free and no clock path changes.
+# the gates' SE pins are free and no clock path changes. test_mode, which holds the register files' gates
+# open, is left free for the same reason, since it selects nothing on a clock path.
 if {$mode == "shift"} {
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
   set scan_enables {}
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {

@@ -337,6 +337,7 @@ module viu #(
     viu_bank u_bank (
       .clock                (core_clk),
       .reset                (core_reset),
+      .test_mode            (test_mode),
       .splat_valid          (view0_splat_valid[bank]),
       .splat_address        (view0_splat_address[bank]),
       .splat_disparity      (view0_disparity),
@@ -358,6 +359,7 @@ module viu #(
     viu_bank u_bank (
       .clock                (core_clk),
       .reset                (core_reset),
+      .test_mode            (test_mode),
       .splat_valid          (view1_splat_valid[bank]),
       .splat_address        (view1_splat_address[bank]),
       .splat_disparity      (view1_disparity),

@@ -3,6 +3,7 @@
 module viu_bank (
   input  logic        clock,
   input  logic        reset,
+  input  logic        test_mode,
 
   input  logic        splat_valid,
   input  logic [5:0]  splat_address,
@@ -101,6 +102,7 @@ module viu_bank (
 
   viu_sram u_sram (
     .clock         (clock),
+    .test_enable   (test_mode),
     .read_enable   (request_splat | request_readout),
     .read_address  (request_address),
     .read_data     (sram_read_data),

@@ -50,20 +50,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "Fed $forward_count forward outputs from their input pins"
 
-# Take the register file clock pins off the tree
-# The tree builder would give the macros a tree of their own with earlier arrivals than the flops. Their
-# pins are hung on the register tree once it is built.
+# Take the register files' clock gates off the tree
+# The tree builder would give the gates and the macros behind them a tree of their own with earlier arrivals
+# than the flops. The clock pin of each gate is hung on the register tree once it is built.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
+    set gate ""
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate == ""} {
+      error "no clock gate drives [$inst getName]/$pin"
+    }
+    set iterm [$gate findITerm CLK]
     lappend macro_clock_pins [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
 }
+puts "Took [llength $macro_clock_pins] register file clock gates off the tree"
 
 # Legalize the new buffers
 detailed_placement
@@ -88,7 +98,7 @@ foreach iterm [[[$block findBTerm apb_pclk_out] getNet] getITerms] {
   }
 }
 
-# Hang each register file clock pin on the leaf net of the nearest flop of its clock
+# Hang each register file clock gate on the leaf net of the nearest flop of its clock
 proc nearest_clock_net {iterm root} {
   global block
   lassign [[$iterm getInst] getLocation] mx my

@@ -8,6 +8,43 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Put each register file's clock gates beside its clock pins
+# The gates stand just outside the halo on the pin edge, the read gate nearest the macro, so that the gated
+# clock nets stay short and both pins see the gate's edge at once.
+set halo [ord::microns_to_dbu $macro_halo]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set offset $halo
+  foreach pin {rclk wclk} {
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set gate ""
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate == ""} {
+      error "no clock gate drives [$inst getName]/$pin"
+    }
+    set gate_width [[$gate getMaster] getWidth]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [[$gate getMaster] getHeight] / 2}]
+    if {[$pin_box xMax] >= [$macro_box xMax]} {
+      set x [expr {[$macro_box xMax] + $offset}]
+    } else {
+      set x [expr {[$macro_box xMin] - $offset - $gate_width}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set offset [expr {$offset + $gate_width}]
+    incr gate_count
+  }
+}
+puts "Placed $gate_count register file clock gates beside their pins"
+
 # Legalize the global placement
 detailed_placement
 estimate_parasitics -placement
