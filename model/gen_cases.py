@@ -346,7 +346,7 @@ def edges():
 
 
 def depth():
-    case = Case('depth', 'Depth test with a committed tolerance of 2.0 columns', 104)
+    case = Case('depth', 'Depth test at committed tolerances of 2.0 columns and zero', 104)
     generator = case.random
     config = Config(0x80, 0x0000, 0x020)
     write = case.commit(10, config, note='tolerance 2.0 columns')
@@ -399,7 +399,26 @@ def depth():
         if generator.random() < 0.6:
             view1[column] = solid(*random_colour(generator), 800 + generator.randrange(300))
     case.source_line(first, view0, view1, user=True)
-    case.end(line_end(first))
+
+    # Surfaces of one disparity across every bank of both views, at a tolerance of zero
+    # Adjacent sources of one surface share a target column, so each entry sees a splat of its own disparity,
+    # which must accumulate.
+    config = Config(0x80, 0x0000, 0x000)
+    write = case.commit(line_end(first), config, note='tolerance 0')
+    second = first_frame_after(write)
+    view0, view1 = empty_views()
+    column = 4
+    while column < COLUMNS:
+        width = generator.randrange(12, 40)
+        disparity = generator.randrange(1, MAX_DISPARITY + 1)
+        colour0 = random_colour(generator)
+        colour1 = random_colour(generator)
+        for source in range(column, min(COLUMNS, column + width)):
+            view0[source] = solid(*colour0, disparity)
+            view1[source] = solid(*colour1, disparity)
+        column += width
+    case.source_line(second, view0, view1, user=True)
+    case.end(line_end(second))
     return case
 
 
@@ -865,7 +884,7 @@ COVERS = {
     'workload': 'the sustained throughput and the fixed latency',
     'meet': 'DR-1, second review case 1',
     'edges': 'DR-2, DR-3, second review case 3, forwarding distances',
-    'depth': 'the depth test and weight limit',
+    'depth': 'the depth test and weight limit, equal disparities at a tolerance of zero in every bank',
     'protocol': 'DR-7, second review case 5',
     'commit': 'DR-4, DR-5, second review cases 2 and 4 (broadcast write, frame count)',
     'core_reset': 'DR-4, DR-6',

@@ -97,3 +97,32 @@ puts [format "Scan net slews at %s: %d pins, worst five:" $process [llength $sca
 foreach item [lrange $scan_slews 0 4] {
   puts [format "  %.1f ps  %s" {*}$item]
 }
+
+# Time the enables of the register files' clock gates
+# Each gate's clock pin sees the edge ahead of the macro pin behind it, so the enable is timed at the gate.
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [string map {\\ {}} [[$iterm getInst] getName]]
+        set macro_pin [get_pins "[string map {\\ {}} [$inst getName]]/$pin"]
+        set gate_clock [get_property [get_pins $gate/CLK] arrival_max_rise]
+        set macro_clock [get_property $macro_pin arrival_max_rise]
+        set setup [get_property [get_pins $gate/ENA] slack_max]
+        set hold [get_property [get_pins $gate/ENA] slack_min]
+        puts [format "Gate %s: clock %.1f ps at the gate, %.1f ps at %s, enable slack %.1f ps setup, %.1f ps hold" \
+          $gate $gate_clock $macro_clock $pin $setup $hold]
+        lappend gate_enables [get_pins $gate/ENA]
+      }
+    }
+  }
+}
+if {[llength $gate_enables] != 16} {
+  error "expected 16 register file clock gates, found [llength $gate_enables]"
+}
+report_checks -to $gate_enables -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -to $gate_enables -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
