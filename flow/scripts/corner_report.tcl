@@ -114,8 +114,8 @@ foreach inst [$block getInsts] {
         set macro_clock [get_property $macro_pin arrival_max_rise]
         set setup [get_property [get_pins $gate/ENA] slack_max]
         set hold [get_property [get_pins $gate/ENA] slack_min]
-        puts [format "Gate %s: clock %.1f ps at the gate, %.1f ps at %s, enable slack %.1f ps setup, %.1f ps hold" \
-          $gate $gate_clock $macro_clock $pin $setup $hold]
+        puts [format "Gate %s (%s): clock %.1f ps at the gate, %.1f ps at %s, enable slack %.1f ps setup, %.1f ps hold" \
+          $gate [[[$iterm getInst] getMaster] getName] $gate_clock $macro_clock $pin $setup $hold]
         lappend gate_enables [get_pins $gate/ENA]
       }
     }
