@@ -10,7 +10,7 @@ CHECK_NETLIST ?= build/flow/6_final.v
 CHECK_CHAINS ?= build/flow/scan_chains.txt
 OWN_CHECKS := fourstate check-clock-tree check-block-targets check-stack-timing check-liberty-agree check-scan-shift
 
-.PHONY: fourstate own-checks $(filter-out fourstate,$(OWN_CHECKS))
+.PHONY: fourstate own-checks power-breakdown $(filter-out fourstate,$(OWN_CHECKS))
 
 # Run one check with its log
 define own_check
@@ -50,6 +50,10 @@ check-liberty-agree:
 check-scan-shift:
 	$(call own_check,SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(CHECK_CHAINS) SCAN_WORK=$(CHECKS_OUT)/scan_shift \
 	  checks/scan_shift.sh,scan_shift)
+
+# Break the workload power down by port, unit, class and clock gate, from the sign-off power run
+power-breakdown:
+	$(call own_check,openroad -no_init -exit scripts/power_breakdown.tcl,power_breakdown_run)
 
 # Run all six after the routed build, and fail if any fails
 own-checks:

@@ -222,6 +222,7 @@ signoff: $(FLOW_BUILD)/6_final.gds views
 	@set -o pipefail; status=0; \
 	signoff run signoff/viu.toml --out build/signoff/viu 2>&1 | tee build/signoff_viu.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design

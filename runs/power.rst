@@ -1,0 +1,82 @@
+Power on the workload
+=====================
+
+The sign-off power run simulates the bench's ``workload`` run on the final netlist (four rows of one frame,
+35,759.6 ns at 904 ps) and sums the power at TT in ``func``. Release 1.0 (run AA) gave 82.44 mW. This record breaks
+that figure down, sets the order of the changes of release 1.1 from it, and compares the result.
+
+``scripts/power_breakdown.tcl`` (``make power-breakdown``) reads the final database, the TT parasitics, the sign-off
+run's per-instance power table and its workload activity. It classifies every instance, and it runs OpenSTA a
+second time with activity on the clock network alone to find the part of the registers' internal power that their
+clock pins take. It fails on a missing file, an activity line it cannot parse, an instance it cannot find, or an
+OpenSTA total more than 1% from the table's. A run on a copy of the activity file with one garbled line failed as it
+should. The whole report of run AA is ``runs/power/breakdown_AA.txt``, which the script wrote.
+
+Release 1.0 (run AA)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - Share
+   * - Register files, Liberty (8 x 6.093)
+     - 48.75
+     - 59%
+   * - Register files, fixed 2.0 mW each in the specification's limits
+     - 16.00
+     - 19%
+   * - Registers (5.20 of it on their clock pins)
+     - 6.83
+     - 8%
+   * - Clock tree (892 cells, 400 of them the tree builder's dummy loads)
+     - 5.58
+     - 7%
+   * - Combinational logic
+     - 5.28
+     - 6%
+   * - Total
+     - 82.44
+     -
+
+Each register file's 5.96 mW of internal power is charged to the edges of ``rclk`` and ``wclk``: 1.347 pJ an edge,
+at every edge of the free-running core clock. A read or a write adds almost nothing. The ports are used far less
+often than that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register files
+     - Cycles with a read
+     - Cycles with a write
+   * - View 0, mean of 4
+     - 28.25%
+     - 28.41%
+   * - View 1, mean of 4
+     - 28.11%
+     - 27.19%
+
+Of the 4,533 registers, 2,187 were behind a clock gate: 1,417 behind the readout gate and 662 behind the splat gate,
+each open in 83.2% of the core clock's edges, and 108 behind the two APB gates, open in under 0.2%. The 2,346 others
+ran on free-running clocks. The largest group is the bank engines' 1,840 (230 each), whose outputs change in 9.3% of
+cycles, with 0.30 mW of clock pin power in each engine. The input stage follows with 286 registers (0.375 mW on their
+clock pins, 17% output activity), and the clock crossing and APB registers with 216, which hardly change.
+
+Leakage is 1.17 mW, and 1.03 mW of it is the register files'. The logic leaks 0.14 mW at TT, so trading SLVT cells
+for slower flavours after the route cannot recover more than a fraction of that, and no run was spent on it.
+
+Changes and estimate
+--------------------
+
+The breakdown gives this order:
+
+1. Gate each register file port's clock with its read or write enable. At the duties above, each macro's clock
+   charge falls from 5.96 mW to 1.68 mW, 34.3 mW for all eight.
+2. Gate the bank engine registers that load in few cycles: the held splat (79 bits, loaded with ``splat_valid``),
+   the write register (64 bits, loaded with a splat merge) and the readout entry (52 bits, needed only with a
+   readout merge). That stops 1,560 of the engines' 1,840 clock pins in about 85% of cycles, about 1.7 mW of clock
+   pin power and a similar part of the tree's leaf power, estimated at 3 mW in all.
+
+The sixteen register file gates add about 0.2 mW. The estimate for release 1.1, made from run AA's breakdown before
+run AC, is 82.4 - 34.3 - 3.0 + 0.2 = 45.3 mW, against the target of 62 mW.
