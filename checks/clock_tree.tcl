@@ -97,6 +97,50 @@ set expected [expr {$register_count + 2 * $macro_count}]
 check_item "clock pins found" [expr {[llength $sinks] == $expected && $macro_count > 0}] \
   "[llength $sinks] pins of $register_count registers and $macro_count register files (rclk, wclk)"
 
+# Check that each register file clock pin has one gate of its own, on the free-running core clock
+# A gate hung behind a bank engine gate would be closed at most of the port's edges.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set gate_faults {}
+set gated_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set name "[$inst getName]/$pin"
+    set gate [clock_driver [[$inst findITerm $pin] getNet]]
+    if {$gate == "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      lappend gate_faults "$name has no clock gate"
+      continue
+    }
+    set net [[$gate findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [clock_driver $net]
+      if {$driver == "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        lappend gate_faults "$name: gate [$gate getName] is clocked from [expr {$driver == "" ? "no driver" : [$driver getName]}]"
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] != "core_clk"} {
+      lappend gate_faults "$name: gate [$gate getName] is clocked from port [[lindex [$net getBTerms] 0] getName]"
+    }
+    incr gated_pins
+  }
+}
+check_item "register file gates on the free-running clock" [expr {[llength $gate_faults] == 0 && $gated_pins > 0}] \
+  "$gated_pins register file clock pins, [llength $gate_faults] without a gate of their own on core_clk"
+foreach fault [lrange $gate_faults 0 9] {
+  puts "     $fault"
+}
+
 # Measure the core clock at every pin
 # Insertion is the late arrival at the pin. Skew is the spread of the late arrivals, and the spread from
 # the earliest early arrival, which counts the derates too, is printed beside it.

@@ -141,3 +141,60 @@ before the RTL was written, and each has a bench run that passes on the RTL.
      - The holding register has no reset, the request drops at once, and a set on its way can load only within
        20 core cycles of the reset
      - ``apb_reset``, ``resets_transfer``
+
+Cases of the release 1.1 review
+-------------------------------
+
+The clock gates of release 1.1 were reviewed in the same way, by a reviewer who had only the requirements, the
+changed plan and the interface description. The cases below were settled in the plan and the interface
+description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G-1
+     - A register file's read gate hung on the leaf of the held splat, which is gated, saw no edge at the splat's
+       read edge, and the write gate hung on the write register's leaf lost every write and clear
+     - medium
+     - Each register file gate takes its clock from a leaf of the free-running core clock, never from behind
+       another gate. The tree stage hangs it only on leaves that trace to ``core_clk`` through buffers
+     - Own clock tree script, item on the register file gates, at every corner and mode
+   * - G-2
+     - A stuck-at fault on a register file gate's enable pin cannot be caught in capture, because ``test_mode``
+       holds the gate open
+     - low
+     - None. The gates are held open in test so that the register files see every edge, as before the change. The
+       plan states the lost coverage
+     - Not covered
+   * - G-3
+     - A gated valid bit or write enable in the bank engine would repeat a write over the clear that follows it
+     - medium
+     - The plan lists the three gated groups. Every valid bit, request, write enable, address and forwarding flag
+       stays on the free-running clock
+     - ``edges`` (every forwarding distance), ``depth``, ``workload``
+   * - G-4
+     - If clears and the sweep took their data from the gated write register, a clear would write back the last
+       merge and the sweep would write unknown data
+     - medium
+     - The zero data of a clear or sweep is selected after the write register, at the macro's data pins
+     - ``edges``, ``core_reset``, four-state check
+   * - G-5
+     - The plan gave no gate delays, and the macro pins now follow the flops that drive their inputs, which the
+       hold budget at FF must allow for
+     - low
+     - The run records give each gate's delay and the macro pins' arrival at every corner. The insertion and skew
+       targets count the macro pins and every gated register
+     - Own clock tree script and the final corner reports (run AC)
+   * - G-6
+     - The interface named ``scan_en`` as the test enable of every gate and did not say that a scan test loses the
+       register files' contents
+     - low
+     - The interface description now says that ``test_mode`` holds the register files' gates open and must stay
+       high through shift and capture, and that their contents are lost
+     - Not a test item

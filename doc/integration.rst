@@ -227,12 +227,12 @@ entered ``scan_in[k]``.
      - In shift
    * - ``scan_en``
      - Low
-     - High. Every scan flop takes its scan input, and every clock gate is open, because ``scan_en`` is its test
-       enable.
+     - High. Every scan flop takes its scan input, and every clock gate of the logic is open, because ``scan_en``
+       is its test enable.
    * - ``test_mode``
      - Low
      - High. Both reset synchronizers pass ``frame_rstn_in`` and ``apb_presetn_in`` straight through, so the tester
-       controls the resets.
+       controls the resets, and the register files' clock gates are open. The register files' contents are lost.
 
 Hold both ports low in operation, as the functional constraints assume. The shift mode is signed off with
 ``core_clk`` and ``apb_pclk_in`` both at 10 ns and with 4.0 ns of the shift cycle for your wiring on each side of

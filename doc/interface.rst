@@ -73,12 +73,12 @@ pin stands at the same x as its south twin.
      - 1
      - in
      - east
-     - Scan shift enable, also the test enable of every clock gate
+     - Scan shift enable, also the test enable of every clock gate but the register files'
    * - ``test_mode``
      - 1
      - in
      - east
-     - Bypasses both reset synchronizers
+     - Bypasses both reset synchronizers, and holds the register files' clock gates open
    * - ``scan_in``
      - 8
      - in
@@ -395,4 +395,6 @@ Scan
 In shift mode (``scan_en`` high) the eight chains shift from ``scan_in[k]`` to ``scan_out[k]`` on the rising edge of
 their clock. Chains 0 to 6 hold core flops and shift on ``core_clk``. Chain 7 holds the APB flops and shifts on
 ``apb_pclk_in``. ``test_mode`` high makes both reset synchronizers pass ``frame_rstn_in`` and ``apb_presetn_in``
-straight through. The chain lengths and inversions are given in the flow's scan report.
+straight through, and holds both clock gates of every register file open. Hold ``test_mode`` high through shift and
+capture. The register files are not in a chain, and a scan test does not keep their contents, because their
+enables come from flops that shift. The chain lengths and inversions are given in the flow's scan report.

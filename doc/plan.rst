@@ -402,7 +402,8 @@ Every other signal that crosses is one of these handshakes, a reset, or a static
 Clock gating
 ------------
 
-Each clock gate is an ASAP7 integrated clock gate behind ``viu_clock_gate``. Its test enable is ``scan_en``.
+Each clock gate is an ASAP7 integrated clock gate behind ``viu_clock_gate``. The register files' gates take
+``test_mode`` as their test enable and every other gate takes ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -422,10 +423,51 @@ Each clock gate is an ASAP7 integrated clock gate behind ``viu_clock_gate``. Its
    * - Readout, normalizers and blend
      - ``core_clk``
      - Line running or flush, or core reset
+   * - Register file read port, one a bank
+     - ``core_clk``
+     - A splat or readout request, which reads at the edge that ends the cycle
+   * - Register file write port, one a bank
+     - ``core_clk``
+     - The write enable: a sweep, a clear or a merged splat
+   * - Held splat of a bank engine
+     - ``core_clk``
+     - ``splat_valid``
+   * - Write register of a bank engine
+     - ``core_clk``
+     - A splat in its merge cycle
+   * - Readout entry of a bank engine
+     - ``core_clk``
+     - A readout in its merge cycle
 
 Each enable includes the domain's reset where the gated registers reset synchronously, so that a reset reaches
 them with the line stopped. The readout gate needs no term for the output pipeline, because the last pixel of a
 line leaves 10 cycles before the flush ends.
+
+The bank engine gates three groups of registers. The held splat is ``held_disparity``, ``held_disparity_low``,
+``held_disparity_high``, ``held_weight`` and the three held colours (79 bits). The write register is
+``write_data`` (64 bits). The readout entry is ``read_entry`` (52 bits). Every valid bit, request, write enable,
+address and forwarding flag stays on the free-running clock. A clear or sweep write takes its zero data after the
+write register, at the macro's data pins, so the write register keeps the last merge for the forwarding. The gated
+registers have no reset. Their enables fall
+with a core reset, so the registers keep their values, and nothing reads them until a splat or readout
+loads them again. The readout entry holds between readouts, because the readout takes it only with
+``read_valid``.
+
+A register file port is used in about 28% of the workload's cycles, and its Liberty view charges every clock edge.
+Each port's gate therefore lets an edge through only at the end of a cycle in which the port reads or writes. The
+macro holds its read data between reads, so a port without an edge behaves as one with its enable low. The gates
+stand beside the macro's clock pins and take the strongest size, because each pin loads its gate with 25 fF. The
+gate's clock pin sees the edge before the macro pin, and the enable, which comes from flops of the bank engine, is
+timed at the gate. A port's gate must take its clock from a leaf of the free-running core clock and never from
+behind another gate, since a bank engine gate is closed at most of the port's edges. The clock tree script checks
+this. The bank engine's own gates are placed with the logic, and the tree builder builds and balances the tree
+below each of them.
+
+In shift mode ``test_mode`` holds both gates of every register file open, so each macro clock pin sees every edge
+of ``core_clk``, as it did before the gates. The read and write enables then come from scan flops that are
+shifting, so the register files' contents are not kept through a scan test. Capture (``test_mode`` high and
+``scan_en`` low) sees the same open gates, so a fault on a register file gate's enable pin cannot be caught by a
+scan pattern.
 
 Reset
 -----
@@ -507,8 +549,8 @@ Clock tree
 ``core_clk`` enters at the west centre and runs east on an LVT trunk of BUFx12 buffers with double spacing. The
 trunk keeps the minimum width, because M4 to M6 allow only 1, 5 or 9 times the minimum width and a double-width
 wire breaks the router's rules.
-The register files' clock pins hang on the register tree, so they are balanced with the flops rather than put on a
-separate macro tree. The targets are an insertion delay of at most 350 ps at every corner and a skew of at most
+The register files' clock gates hang on the leaf nets of the nearest flops, so the macro pins follow the flops
+of that leaf by the gate's delay rather than being put on a separate macro tree. The targets are an insertion delay of at most 350 ps at every corner and a skew of at most
 80 ps.
 
 APB feedthroughs
@@ -562,3 +604,25 @@ The architecture planned about 50,000 placed cells with two normalizer lanes. Th
 cells with two lanes and 30,552 with one, and the placed block has 35,235. Two lanes are used, since they come
 nearest to the planned size. The planned figure was an estimate made before the RTL existed, and the measured
 count replaces it. The design is neither padded nor cut to reach the plan.
+
+Changes after the freeze
+------------------------
+
+The RTL was frozen for release 1.0. These changes came after it. Release 1.1 is a full rebuild from its RTL
+through every stage of the flow, not an engineering change on the database of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.1
+     - A clock gate on each register file port, enabled by the port's read or write enable, with ``test_mode`` as
+       its test enable
+     - The register files took 64.75 of the block's 82.44 mW on the workload in release 1.0, 5.96 mW each for
+       clock edges at ports used in 28% of cycles (the run record *Power on the workload*)
+   * - 1.1
+     - Clock gates on the bank engine's held splat, write register and readout entry
+     - 1,840 bank engine registers on the free-running clock changed in 9.3% of cycles, and 195 of each engine's
+       230 load in under a fifth of them (the same record)

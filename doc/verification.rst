@@ -29,7 +29,8 @@ Bench runs
      - Integer shifts at a nearer object's edge, the reused view 1 slot at a shift of 128, full-weight colours,
        splats on one entry at every forwarding distance
    * - ``depth``
-     - Nearer, within and farther splats against the tolerance, and the weight limit of 127
+     - Nearer, within and farther splats against a tolerance of 2.0 columns and the weight limit of 127, then a
+       frame of single-disparity surfaces at a tolerance of zero over every bank of both views
    * - ``protocol``
      - Gaps, off-phase pixels, misplaced and missing ``tlast``, early ``tuser``, the minimum blanking, the error
        counters
@@ -168,6 +169,14 @@ Known weaknesses
        off because no line runs. The clear sweep that follows writes every entry. The ``core_reset`` and
        ``resets_transfer`` runs with the mutant in every bank show the read valid pulse after each release and no
        readout edge that takes it.
+   * - Mutant: the clock of a bank's readout entry gate inverted
+     - No simulation without delays can show it. The entry then loads at the falling edge in the middle of the
+       readout's merge cycle, when it already holds the value that the rising edge would take, and the readout
+       reads it one cycle later. Only timing tells the two apart.
+   * - Edges that a clock gate lets through
+     - A gate that opens more often than its enable asks changes no result, so no bench run can fail on it. The
+       sign-off power run shows the edges at each gated pin, and the power breakdown lists each gate's share of
+       the clock's edges.
    * - X and Z on outputs
      - Verilator has two states, so the bench's X checks cannot fire there. The four-state check in Icarus covers
        the control outputs after reset.
