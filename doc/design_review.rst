@@ -159,8 +159,9 @@ description.
      - Fix or reason for none
      - Covered by
    * - G-1
-     - A register file's read gate hung on the leaf of the held splat, which is gated, saw no edge at the splat's
-       read edge, and the write gate hung on the write register's leaf lost every write and clear
+     - A register file's read gate hung on the leaf of a gated register group (the plan then gated the held splat),
+       saw no edge at the splat's read edge, and the write gate hung on the write register's leaf lost every write
+       and clear
      - medium
      - Each register file gate takes its clock from a leaf of the free-running core clock, never from behind
        another gate. The tree stage hangs it only on leaves that trace to ``core_clk`` through buffers
@@ -175,8 +176,8 @@ description.
    * - G-3
      - A gated valid bit or write enable in the bank engine would repeat a write over the clear that follows it
      - medium
-     - The plan lists the three gated groups. Every valid bit, request, write enable, address and forwarding flag
-       stays on the free-running clock
+     - The bank engine gates were dropped after run AC, whose clock tree they unbalanced, so every register of the
+       bank engine stays on the free-running clock
      - ``edges`` (every forwarding distance), ``depth``, ``workload``
    * - G-4
      - If clears and the sweep took their data from the gated write register, a clear would write back the last

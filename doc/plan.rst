@@ -429,29 +429,13 @@ Each clock gate is an ASAP7 integrated clock gate behind ``viu_clock_gate``. The
    * - Register file write port, one a bank
      - ``core_clk``
      - The write enable: a sweep, a clear or a merged splat
-   * - Held splat of a bank engine
-     - ``core_clk``
-     - ``splat_valid``
-   * - Write register of a bank engine
-     - ``core_clk``
-     - A splat in its merge cycle
-   * - Readout entry of a bank engine
-     - ``core_clk``
-     - A readout in its merge cycle
 
 Each enable includes the domain's reset where the gated registers reset synchronously, so that a reset reaches
 them with the line stopped. The readout gate needs no term for the output pipeline, because the last pixel of a
 line leaves 10 cycles before the flush ends.
 
-The bank engine gates three groups of registers. The held splat is ``held_disparity``, ``held_disparity_low``,
-``held_disparity_high``, ``held_weight`` and the three held colours (79 bits). The write register is
-``write_data`` (64 bits). The readout entry is ``read_entry`` (52 bits). Every valid bit, request, write enable,
-address and forwarding flag stays on the free-running clock. A clear or sweep write takes its zero data after the
-write register, at the macro's data pins, so the write register keeps the last merge for the forwarding. The gated
-registers have no reset. Their enables fall
-with a core reset, so the registers keep their values, and nothing reads them until a splat or readout
-loads them again. The readout entry holds between readouts, because the readout takes it only with
-``read_valid``.
+Every register of the bank engines is on the free-running clock. A clear or sweep write takes its zero data after
+the write register, at the macro's data pins, so the write register keeps the last merge for the forwarding.
 
 A register file port is used in about 28% of the workload's cycles, and its Liberty view charges every clock edge.
 Each port's gate therefore lets an edge through only at the end of a cycle in which the port reads or writes. The
@@ -459,9 +443,7 @@ macro holds its read data between reads, so a port without an edge behaves as on
 stand beside the macro's clock pins and take the strongest size, because each pin loads its gate with 25 fF. The
 gate's clock pin sees the edge before the macro pin, and the enable, which comes from flops of the bank engine, is
 timed at the gate. A port's gate must take its clock from a leaf of the free-running core clock and never from
-behind another gate, since a bank engine gate is closed at most of the port's edges. The clock tree script checks
-this. The bank engine's own gates are placed with the logic, and the tree builder builds and balances the tree
-below each of them.
+behind another gate, which could be closed at the port's edges. The clock tree script checks this.
 
 In shift mode ``test_mode`` holds both gates of every register file open, so each macro clock pin sees every edge
 of ``core_clk``, as it did before the gates. The read and write enables then come from scan flops that are
@@ -482,8 +464,9 @@ the sweep to end and then for a frame start.
 Floorplan
 ---------
 
-The outline is sized from the first synthesis. Its 36,040 cells cover 4,661 um2 and the eight register files
-1,873 um2, so a core at 54% utilization needs 12,100 um2. A 3:2 rectangle of that area, with a margin of 1.35 um
+The outline was sized from the first synthesis, and it stays fixed in later releases so that the chip's
+footprint and pin positions do not move. The first synthesis gave 36,040 cells covering 4,661 um2, and the eight
+register files cover 1,873 um2, so a core at 54% utilization needs 12,100 um2. A 3:2 rectangle of that area, with a margin of 1.35 um
 from die to core and its height rounded up to the 0.432 um grid that the sites, rows and tracks share, gives:
 
 .. list-table::
@@ -622,7 +605,3 @@ through every stage of the flow, not an engineering change on the database of re
        its test enable
      - The register files took 64.75 of the block's 82.44 mW on the workload in release 1.0, 5.96 mW each for
        clock edges at ports used in 28% of cycles (the run record *Power on the workload*)
-   * - 1.1
-     - Clock gates on the bank engine's held splat, write register and readout entry
-     - 1,840 bank engine registers on the free-running clock changed in 9.3% of cycles, and 195 of each engine's
-       230 load in under a fifth of them (the same record)

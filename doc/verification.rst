@@ -169,10 +169,6 @@ Known weaknesses
        off because no line runs. The clear sweep that follows writes every entry. The ``core_reset`` and
        ``resets_transfer`` runs with the mutant in every bank show the read valid pulse after each release and no
        readout edge that takes it.
-   * - Mutant: the clock of a bank's readout entry gate inverted
-     - No simulation without delays can show it. The entry then loads at the falling edge in the middle of the
-       readout's merge cycle, when it already holds the value that the rising edge would take, and the readout
-       reads it one cycle later. Only timing tells the two apart.
    * - Edges that a clock gate lets through
      - A gate that opens more often than its enable asks changes no result, so no bench run can fail on it. The
        sign-off power run shows the edges at each gated pin, and the power breakdown lists each gate's share of

@@ -337,7 +337,6 @@ module viu #(
     viu_bank u_bank (
       .clock                (core_clk),
       .reset                (core_reset),
-      .scan_enable          (scan_en),
       .test_mode            (test_mode),
       .splat_valid          (view0_splat_valid[bank]),
       .splat_address        (view0_splat_address[bank]),
@@ -360,7 +359,6 @@ module viu #(
     viu_bank u_bank (
       .clock                (core_clk),
       .reset                (core_reset),
-      .scan_enable          (scan_en),
       .test_mode            (test_mode),
       .splat_valid          (view1_splat_valid[bank]),
       .splat_address        (view1_splat_address[bank]),

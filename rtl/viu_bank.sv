@@ -3,7 +3,6 @@
 module viu_bank (
   input  logic        clock,
   input  logic        reset,
-  input  logic        scan_enable,
   input  logic        test_mode,
 
   input  logic        splat_valid,
@@ -68,10 +67,6 @@ module viu_bank (
   logic        sweeping;
   logic [5:0]  sweep_address;
 
-  logic        splat_clock;
-  logic        merge_clock;
-  logic        entry_clock;
-
   // Register the request that reads at the end of the next cycle
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -88,21 +83,16 @@ module viu_bank (
   end
 
   // Hold the splat through its read and merge cycles
-  viu_clock_gate u_splat_clock_gate (
-    .clock       (clock),
-    .enable      (splat_valid),
-    .test_enable (scan_enable),
-    .gated_clock (splat_clock)
-  );
-
-  always_ff @(posedge splat_clock) begin
-    held_disparity <= splat_disparity;
-    held_disparity_low <= splat_disparity_low;
-    held_disparity_high <= splat_disparity_high;
-    held_weight <= splat_weight;
-    held_red <= splat_red;
-    held_green <= splat_green;
-    held_blue <= splat_blue;
+  always_ff @(posedge clock) begin
+    if (splat_valid) begin
+      held_disparity <= splat_disparity;
+      held_disparity_low <= splat_disparity_low;
+      held_disparity_high <= splat_disparity_high;
+      held_weight <= splat_weight;
+      held_red <= splat_red;
+      held_green <= splat_green;
+      held_blue <= splat_blue;
+    end
   end
 
   // Access the register file
@@ -188,30 +178,13 @@ module viu_bank (
   always_ff @(posedge clock) begin
     write_address <= sweeping ? sweep_address : merge_address;
     write_clear <= sweeping || merge_readout;
-  end
-
-  // Load the merged entry and the readout entry only in their own cycles
-  // The readout takes read_entry only with read_valid, so the entry may hold between readouts.
-  viu_clock_gate u_merge_clock_gate (
-    .clock       (clock),
-    .enable      (merge_splat),
-    .test_enable (scan_enable),
-    .gated_clock (merge_clock)
-  );
-
-  always_ff @(posedge merge_clock) begin
-    write_data <= merged_entry;
-  end
-
-  viu_clock_gate u_entry_clock_gate (
-    .clock       (clock),
-    .enable      (merge_readout),
-    .test_enable (scan_enable),
-    .gated_clock (entry_clock)
-  );
-
-  always_ff @(posedge entry_clock) begin
     read_entry <= old_entry[51:0];
+  end
+
+  always_ff @(posedge clock) begin
+    if (merge_splat) begin
+      write_data <= merged_entry;
+    end
   end
 
   // Clear every entry after reset

@@ -78,5 +78,23 @@ The breakdown gives this order:
    readout merge). That stops 1,560 of the engines' 1,840 clock pins in about 85% of cycles, about 1.7 mW of clock
    pin power and a similar part of the tree's leaf power, estimated at 3 mW in all.
 
-The sixteen register file gates add about 0.2 mW. The estimate for release 1.1, made from run AA's breakdown before
-run AC, is 82.4 - 34.3 - 3.0 + 0.2 = 45.3 mW, against the target of 62 mW.
+The sixteen register file gates add about 0.2 mW. Before the first run with both changes (run AC) the estimate
+was 82.4 - 34.3 - 3.0 + 0.2 = 45.3 mW, against the target of 62 mW.
+
+Run AC built both. Its placement was sound, but the tree builder did not balance the 24 new gated branches:
+
+.. code-block:: text
+
+   Clock core_clk
+    163.16         network latency view0_bank[3].u_bank/read_entry[17]$_DFF_P_/CLK
+            403.64 network latency view1_bank[1].u_bank/u_sram/u_macro/rclk
+    163.16  403.64 latency
+            240.48 skew
+
+A trial of the tree stage on run AC's database with ``-balance_levels`` raised the earliest register to 290 ps but
+left the macro pins at 404 ps and the skew at 113 ps, against the limit of 80 ps. Balancing 24 small gated
+branches against the trunk would need a tree of the project's own for them, for about 3 mW, so the bank engine
+gates were dropped and release 1.1 keeps change 1 alone. Its estimate is 82.4 - 34.3 + 0.2 = 48.3 mW.
+
+Run AC also showed that the floorplan stage sized the outline from the synthesized area, which the bank engine
+gates had cut: its die was 136.728 by 91.152 um. The outline is now fixed at release 1.0's 138.672 by 92.448 um.

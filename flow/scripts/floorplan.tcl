@@ -32,17 +32,10 @@ foreach inst [$block getInsts] {
 puts [format "Synthesized: %d cells, %.1f um2 of cells, %d macros, %.1f um2 of macros" \
   $cell_count $cell_area [llength $macros] $macro_area]
 
-# Size a 3:2 outline for the target utilization
-# The die height is solved from (1.5 H - 2 m) (H - 2 m) = core area, then rounded up to 0.432 um so that
-# both sides stay on the site, track and row grids.
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+# Draw the frozen outline
 set m $core_margin
-set a $aspect_ratio
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set height [expr {ceil($height / 0.432) * 0.432}]
-set width [expr {$a * $height}]
+set width $die_width
+set height $die_height
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]]

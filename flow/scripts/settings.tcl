@@ -10,8 +10,10 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 
 # Floorplan
-set target_utilization 0.54
-set aspect_ratio 1.5
+# The 3:2 outline was sized from the first synthesis for 54% utilization and froze with the RTL of release 1.0.
+# Later releases keep it, so that the chip's footprint and pin positions do not move.
+set die_width 138.672
+set die_height 92.448
 set core_margin 1.35
 set macro_halo 1.08
 set channel_width 20.0
