@@ -280,7 +280,9 @@ puts [format "After %d flavour swaps: setup %.1f ps, hold %.1f ps" $swapped [wor
 
 # Slow the worst hold path's cells until hold holds a margin
 # One data cell of the worst hold path a round takes the next slower flavour (SL to L, L to R), nearest the
-# endpoint first, and keeps it only if setup keeps its margin.
+# endpoint first, and keeps it only if setup keeps its margin. A path with no such cell, such as a register's
+# output wired straight to the next scan input, slows its launching register instead (run AD: -3.5 ps at FF
+# from write_data[31] to held_green[3]/SI in a bank engine, where the capture clock's leaf wire had grown).
 proc worst_hold_path {} {
   set worst_slack 1e9
   set worst_cells {}
@@ -340,6 +342,21 @@ for {set round 0} {$round < 50} {incr round} {
     lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
     set changed 1
     break
+  }
+  if {!$changed} {
+    set launch [lindex $cells 0]
+    set name [[$launch getMaster] getName]
+    if {[regexp {^SDF.*_(SL|L)$} $name -> flavour] && ![dict exists $feedthrough_cells [$launch getName]]} {
+      swap_flavour $launch [expr {$flavour == "SL" ? "L" : "R"}]
+      if {[worst_slack max] < $setup_margin} {
+        $launch swapMaster [[ord::get_db] findMaster $name]
+      } else {
+        lappend swaps [list [$launch getName] [[$launch getMaster] getName]]
+        puts [format "Hold path without a data cell: launching register %s to %s" [$launch getName] \
+          [[$launch getMaster] getName]]
+        set changed 1
+      }
+    }
   }
   if {!$changed} {
     break
