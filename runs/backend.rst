@@ -558,3 +558,89 @@ and every sign-off figure equal run Z's, with the new names, and ``make signoff`
 checks and ``OWN CHECKS PASS`` (see ``signoff.rst``). The shift-mode session of the Liberty script, given the
 functional views instead of the shift views of run W's database, failed as it should (82, 42 and 40 tables outside
 the tolerance in the clock-to-output, setup and hold arcs), and with the shift views it passes.
+
+Register file clock gates (runs AB to AE)
+-----------------------------------------
+
+Release 1.1 gives each register file port a clock gate (see the plan's list of changes after the freeze and the
+run record *Power on the workload*). The tree stage hangs each gate, instead of the macro pin, on the leaf of the
+nearest flop of the free-running core clock.
+
+Run AB built the first version and was stopped after the tree stage. The RTL's ``ICGx1`` drove each macro clock
+pin, which loads it with 25 fF, and the macro pins came out 240 ps behind the flops at SS:
+
+.. code-block:: text
+
+    481.86 source latency view0_bank[3].u_bank/u_sram/u_macro/rclk ^
+   -238.11 target latency view0_bank[3].u_bank/write_data[52]$_DFFE_PP_/CLK ^
+
+On run AB's tree with placement parasitics, the gate's delay to the macro pin at SS was 190 ps for ``ICGx1``,
+85 ps for ``ICGx2``, 57 ps for ``ICGx4`` and 35 ps for ``ICGx8DC``. The placement stage now gives the sixteen
+gates ``ICGx8DC`` before it puts them beside their pins. The leaves near the macros arrive close to the mean of
+all flops, so the macro pins then sit about one gate delay after the mean, inside the flops' spread.
+
+Run AC added clock gates on three register groups of each bank engine and was stopped after the tree stage,
+because the tree builder did not balance the 24 new gated branches (skew 240 ps at SS, 113 ps with
+``-balance_levels``). The run record *Power on the workload* gives the figures. Those gates were dropped. Run
+AC also showed that the floorplan sized the die from the synthesized area, and the outline is now fixed.
+
+Run AD, a clean build of commit cf95b0a, met every target but one. Its full ECO route left a hold miss at FF that
+the ECO stage could not fix, because the path has no data cell:
+
+.. code-block:: text
+
+   Rerouted block: setup -87.9 ps, hold -3.5 ps
+   After 18 flavour swaps: setup 7.5 ps, hold -3.5 ps
+   After 0 hold swaps: setup 7.5 ps, hold -3.5 ps
+   fail hold/func/FF: -0.00353 ns (at least 0), view1_bank[2].u_bank/write_data[31]$_DFFE_PP_/QN to
+     view1_bank[2].u_bank/held_green[3]$_DFFE_PP_/SI
+
+The launching register's QN drives the next scan input directly, and the capture flop's clock arrives 12.3 ps
+late over its leaf wire at FF. The ECO stage now gives the launching register of such a path the next slower
+flavour, kept only if setup keeps its 5 ps margin. On run AD's extracted ECO database that swap alone took hold to
++4.3 ps with setup at +7.5 ps.
+
+Run AD's final corner reports time each gate's enable at the gate's own clock pin, with OCV:
+
+.. code-block:: text
+
+   Gate view1_bank[2].u_bank/u_sram/u_write_clock_gate/gate_cell (ICGx8DC_ASAP7_75t_L): clock 252.8 ps at the
+     gate, 291.5 ps at wclk, enable slack 503.9 ps setup, 244.1 ps hold
+   Startpoint: view1_bank[2].u_bank/write_enable$_SDFF_PP0_
+               144.2    1.7  522.8 ^ view1_bank[2].u_bank/u_sram/u_write_clock_gate/gate_cell/ENA
+                24.3    1.7 1120.1 ^ view1_bank[2].u_bank/u_sram/u_write_clock_gate/gate_cell/CLK
+                       -94.2 1026.7   library setup time
+                              503.9   slack (MET)
+
+Every enable meets setup by at least 503.9 ps at SS and hold by at least 128.3 ps at SS and 60.7 ps at FF. The gate
+adds 37 to 39 ps at SS, 26 ps at TT and 20 ps at FF, and the macro pins are the latest clock pins of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flops and macro pins (ps)
+     - Mean (ps)
+     - Macro pins (ps)
+     - Skew (ps), limit 80
+   * - SS
+     - 243.8 to 308.9
+     - 265.3
+     - 284.7 to 308.9
+     - 65.1
+   * - TT
+     - 176.5 to 226.3
+     - 192.3
+     - 206.2 to 226.3
+     - 49.8
+   * - FF
+     - 138.1 to 180.5
+     - 151.7
+     - 162.3 to 180.5
+     - 42.5
+
+The skew grew from run AA's 41.7 ps at SS to 65.1 ps, because the macro pins now follow their leaf by the gate.
+Hanging the gates one level up the tree would balance them better. It was not tried, because it would put a gate's
+clock pin on trunk nets, whose wire the trunk target holds to M5 and M6. The clock trunk kept 90.5% of its wire on M5 and M6 (run AA 90.2%), and
+the worst clock pin slew at TT fell from 58.6 to 41.1 ps. In run AA it was at ``write_address[3]`` of a bank
+engine, on a leaf that also drove two macro pins of 25 fF each, which now hang on the gates.

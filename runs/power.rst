@@ -98,3 +98,47 @@ gates were dropped and release 1.1 keeps change 1 alone. Its estimate is 82.4 - 
 
 Run AC also showed that the floorplan stage sized the outline from the synthesized area, which the bank engine
 gates had cut: its die was 136.728 by 91.152 um. The outline is now fixed at release 1.0's 138.672 by 92.448 um.
+
+Release 1.1
+-----------
+
+The sign-off power run of release 1.1 gives 48.05 mW, 41.7% below release 1.0 and 13.95 mW under the target of
+62 mW. The estimate of 48.3 mW was 0.25 mW high. The figures below are from the release build's breakdown (RELEASE_RUN).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+   * - Register files, Liberty
+     - 48.75
+     - 14.47
+   * - Register files, fixed in the limits
+     - 16.00
+     - 16.00
+   * - Registers
+     - 6.83
+     - 6.83
+   * - Clock tree
+     - 5.58
+     - 5.35
+   * - Clock gates
+     - 0.00
+     - 0.11
+   * - Combinational logic
+     - 5.28
+     - 5.30
+   * - Total
+     - 82.44
+     - 48.05
+
+Each register file clock pin now sees exactly the edges of the cycles in which its port is used: ``rclk`` of
+view 0's bank 0 passes 28.31% of the core clock's edges, its read duty, and ``wclk`` 28.47%, its write duty. A
+macro's clock charge fell from 5.96 mW to 1.65 to 1.70 mW. The charge per edge is 1.354 pJ, against 1.347 pJ
+before, because the gate's edge is slower than a leaf buffer's. The clock tree lost 0.23 mW, since its leaves no
+longer drive the macro pins but the gates' smaller clock inputs.
+
+What is left is the fixed 16 mW of the limits, the logic's 17.6 mW and the macros' 14.5 mW. Of the logic, the
+bank engines' 1,840 registers on the free-running clock are the largest part that gating could still reach, which
+needs a clock tree of the project's own for their gated branches (run AC).

@@ -292,6 +292,37 @@ area without the register files.
      - 5,288 without the register files (59.4% with them)
      - 39,500 placed
      - :doc:`signoff`
+   * - AB
+     - Register file clock gates (``ICGx1``), stopped after the clock tree: macro pins 240 ps behind the flops
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 35,240 placed
+     - :doc:`backend`
+   * - AC
+     - Register file and bank engine clock gates, stopped after the clock tree: 240 ps of skew at SS
+     - -4.4 (flow, clock tree)
+     - -90
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - 33,499 placed
+     - :doc:`backend`, :doc:`power`
+   * - AD
+     - Clean build of cf95b0a, register file gates ``ICGx8DC``, full sign-off: SIGNOFF FAIL on one hold path (-3.5 ps
+       at FF) and on the record (power 48.05 mW against 82.44)
+     - +7.5 (core_clk); window +5.1 at SS
+     - 0
+     - -3.5 (core_clk, FF)
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,329 without the register files (59.8% with them)
+     - 39,874 placed
+     - :doc:`backend`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.
