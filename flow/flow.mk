@@ -135,9 +135,13 @@ $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/7_route.odb FORCE
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_stage,flow/scripts/eco.tcl,8_eco)
 
+$(FLOW_BUILD)/8_eco_swaps.txt: $(FLOW_BUILD)/8_eco.odb
+
 # Feedthrough flavours, timed one corner to a session
-$(FLOW_STAMPS)/window: $(FLOW_BUILD)/8_eco.odb FORCE
-	$(call flow_stamp,$< flow/scripts/window_measure.tcl flow/scripts/window_stack.tcl flow/scripts/stack_procs.tcl \
+# The ECO stage writes its database before it chooses the swaps, so the database can come out unchanged when only
+# the swaps change (run AD). The swap list is therefore an input of its own.
+$(FLOW_STAMPS)/window: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/8_eco_swaps.txt FORCE
+	$(call flow_stamp,$< $(FLOW_BUILD)/8_eco_swaps.txt flow/scripts/window_measure.tcl flow/scripts/window_stack.tcl flow/scripts/stack_procs.tcl \
 	  flow/scripts/window_tune.tcl flow/scripts/netlist_procs.tcl flow/scripts/corner_libraries.tcl $(FLOW_COMMON) $(FLOW_SDC))
 
 $(FLOW_BUILD)/8_tune.odb: $(FLOW_STAMPS)/window
