@@ -148,9 +148,11 @@ set.
 Results
 -------
 
-The RTL is frozen at commit fe61571. In the release sign-off run on the final block (run AA), the twelve bench runs
-pass on the RTL and on the synthesized and final netlists, coverage reaches 100% of lines and 98.4% of branches,
-and the mutant checks catch 30 of 30 over all modules and 19 of 20 in control logic. The final netlist is proved
+The RTL of release 1.0 was frozen at commit fe61571, and release 1.1 adds the register file clock gates that the
+plan lists among its changes after the freeze. In the release sign-off run of release 1.1 (run AE), the twelve bench
+runs pass on the RTL and on the synthesized and final netlists, coverage reaches 100% of lines and 98.4% of
+branches, and the mutant checks catch 30 of 30 over all modules and 19 of 20 in control logic. The one survivor is
+the same mutant as in release 1.0. The final netlist is proved
 equal to the synthesized one and matches the RTL. The workload gives 2.0 cycles per output pixel and a latency of
 280 cycles, against limits of 2.0 and 288. On the final netlist the scan shift simulation passes on all eight
 chains, and the four-state check passes on the RTL.

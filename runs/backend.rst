@@ -644,3 +644,55 @@ Hanging the gates one level up the tree would balance them better. It was not tr
 clock pin on trunk nets, whose wire the trunk target holds to M5 and M6. The clock trunk kept 90.5% of its wire on M5 and M6 (run AA 90.2%), and
 the worst clock pin slew at TT fell from 58.6 to 41.1 ps. In run AA it was at ``write_address[3]`` of a bank
 engine, on a leaf that also drove two macro pins of 25 fF each, which now hang on the gates.
+
+Run AE, the release run of release 1.1, built commit 98f5660 from a clean checkout. Its ECO stage made the same
+choices as run AD's rebuild from the ECO stage:
+
+.. code-block:: text
+
+   After 18 flavour swaps: setup 7.5 ps, hold -3.5 ps
+   Hold path without a data cell: launching register view1_bank\[2\].u_bank/write_data\[31\]$_DFFE_PP_ to SDFHx1_ASAP7_75t_R
+   After 2 hold swaps: setup 7.5 ps, hold 4.0 ps
+
+Sign-off then read +4.3 ps of hold at FF on that path, and every figure of run AE equals the rebuild's (see
+``signoff.rst``).
+
+That rebuild first ran on 98f5660 in run AD's folder and changed nothing after the ECO stage, because the ECO stage
+writes its database before it chooses the swaps, and the window stage's stamp did not include the swap list. Its
+sign-off read the old final database and showed the same -3.5 ps. Commit 5c9a7c0 adds the swap list to the window
+stage's inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AA (release 1.0)
+     - Run AE (release 1.1)
+   * - Power on the workload at TT (mW), target 62
+     - 82.44
+     - 48.05
+   * - core_clk setup at SS, hold at FF (ps)
+     - +26.8, +4.7
+     - +7.5, +4.3
+   * - Window setup at SS, hold at FF (ps)
+     - +4.68, +1.46
+     - +5.13, +1.51
+   * - core_clk skew at SS, TT, FF (ps), limit 80
+     - 41.7, 33.6, 30.0
+     - 65.1, 49.8, 42.5
+   * - Clock pin slew at TT (ps), limit 60
+     - 58.6
+     - 41.1
+   * - Clock trunk on M5 and M6, target 90%
+     - 90.2%
+     - 90.5%
+   * - Static drop on VSS, VDD
+     - 1.34%, 1.16%
+     - 0.64%, 0.87%
+   * - Worst slew of any pin at SS (ps), limit 320
+     - 269.5
+     - 287.1
+   * - Placed cells
+     - 39,500
+     - 39,874
+

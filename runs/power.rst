@@ -103,7 +103,7 @@ Release 1.1
 -----------
 
 The sign-off power run of release 1.1 gives 48.05 mW, 41.7% below release 1.0 and 13.95 mW under the target of
-62 mW. The estimate of 48.3 mW was 0.25 mW high. The figures below are from the release build's breakdown (RELEASE_RUN).
+62 mW. The estimate of 48.3 mW was 0.25 mW high. The figures below are from the breakdown of the release build (run AE), which ``runs/power/breakdown_AE.txt`` holds.
 
 .. list-table::
    :header-rows: 1

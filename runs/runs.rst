@@ -314,7 +314,8 @@ area without the register files.
      - :doc:`backend`, :doc:`power`
    * - AD
      - Clean build of cf95b0a, register file gates ``ICGx8DC``, full sign-off: SIGNOFF FAIL on one hold path (-3.5 ps
-       at FF) and on the record (power 48.05 mW against 82.44)
+       at FF) and on the record (power 48.05 mW against 82.44). Rebuilt from the ECO stage on 5c9a7c0: fails the
+       record only, and passes the release bars once recorded
      - +7.5 (core_clk); window +5.1 at SS
      - 0
      - -3.5 (core_clk, FF)
@@ -323,6 +324,17 @@ area without the register files.
      - 5,329 without the register files (59.8% with them)
      - 39,874 placed
      - :doc:`backend`
+   * - AE
+     - Release 1.1: clean build of 98f5660, ``make signoff`` (fails the record only, as release 1.0's figures
+       were recorded), then ``--record`` and the release bars, SIGNOFF PASS
+     - +7.5 (core_clk); window +5.1 at SS
+     - 0
+     - +4.3 (core_clk, FF); window +1.5 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,329 without the register files (59.8% with them)
+     - 39,874 placed
+     - :doc:`signoff`, :doc:`power`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

@@ -484,6 +484,7 @@ set clock_registers [register_internal]
 # Report the inputs and the table total
 progress "writing the report"
 add_line "Power breakdown of viu on the sign-off workload"
+add_line "Written by scripts/power_breakdown.tcl from the files below."
 add_line
 foreach {label text} [list \
   Database $db_path \
