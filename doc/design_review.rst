@@ -191,7 +191,7 @@ description.
      - low
      - The run records give each gate's delay and the macro pins' arrival at every corner. The insertion and skew
        targets count the macro pins and every gated register
-     - Own clock tree script and the final corner reports (run AC)
+     - Own clock tree script and the final corner reports (run AE)
    * - G-6
      - The interface named ``scan_en`` as the test enable of every gate and did not say that a scan test loses the
        register files' contents

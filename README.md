@@ -8,15 +8,16 @@ configuration. The chip stacks four copies north to south.
 
 <img src="runs/final/layout.png" width="420" alt="Routed block">
 
-Release 1.1 is commit 5c9a7c0. It gates the clock of each register file port with that port's read or write
-enable, which takes the power on the sign-off workload from 82.4 mW to 48.1 mW at the same clock, outline, modes,
-port budgets and targets. `make signoff` on a clean checkout of commit 98f5660, with an empty build folder and the locked limits
-beside it (run AE), rebuilt the block from synthesis to GDS and the hand-off views. The sign-off command passed
-every check but `record`, which still held release 1.0's figures (power 48.05 mW against 82.44 mW), and every one
-of the project's own scripts passed. A `--record` run then wrote run AE's figures to `runs/signoff.csv`, and
-`signoff run signoff/viu.toml --release` on the same build gave SIGNOFF PASS with 30 checks passed. Commit 5c9a7c0
-only adds the ECO stage's swap list to the inputs of the window stage, which a clean build runs anyway. [runs/signoff.rst](runs/signoff.rst) records the runs, and
-[runs/power.rst](runs/power.rst) the power breakdown behind the change. Nothing is open in `signoff/pending`.
+Release 1.1 is the code of commit 5c9a7c0, with run AE's figures recorded in the commit after it. It gates the clock
+of each register file port with that port's read or write enable, which takes the power on the sign-off workload
+from 82.4 mW to 48.1 mW at the same clock, outline, modes, port budgets and targets. `make signoff` on a clean
+checkout of commit 98f5660, with an empty build folder and the locked limits beside it (run AE), rebuilt the block
+from synthesis to GDS and the hand-off views. The sign-off command passed every check but `record`, which still held
+release 1.0's figures (power 48.05 mW against 82.44 mW), and every one of the project's own scripts passed. A
+`--record` run then wrote run AE's figures to `runs/signoff.csv`, and `signoff run signoff/viu.toml --release` on
+the same build gave SIGNOFF PASS with 30 checks passed. Commit 5c9a7c0 only adds the ECO stage's swap list to the
+inputs of the window stage, which a clean build runs anyway. [runs/signoff.rst](runs/signoff.rst) records the runs,
+and [runs/power.rst](runs/power.rst) the power breakdown behind the change. Nothing is open in `signoff/pending`.
 
 Release 1.0 is commit 2b90624 (run AA). To rebuild it, check out that commit in a working tree of its own with an
 empty build folder and run `make signoff` there. Every stage then reruns from that commit's files.
