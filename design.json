@@ -17,7 +17,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.904, "target_ns": 0.904},
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "apb_pclk_in", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "frame_rstn_in", "active": "low", "sync": false},

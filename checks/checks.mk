@@ -10,7 +10,7 @@ CHECK_NETLIST ?= build/flow/6_final.v
 CHECK_CHAINS ?= build/flow/scan_chains.txt
 OWN_CHECKS := fourstate check-clock-tree check-block-targets check-stack-timing check-liberty-agree check-scan-shift
 
-.PHONY: fourstate own-checks power-breakdown $(filter-out fourstate,$(OWN_CHECKS))
+.PHONY: fourstate own-checks power-breakdown slack-profile $(filter-out fourstate,$(OWN_CHECKS))
 
 # Run one check with its log
 define own_check
@@ -54,6 +54,14 @@ check-scan-shift:
 # Break the workload power down by port, unit, class and clock gate, from the sign-off power run
 power-breakdown:
 	$(call own_check,openroad -no_init -exit scripts/power_breakdown.tcl,power_breakdown_run)
+
+# Profile the core clock endpoints below zero by unit and cause
+# A placed database is timed with ideal clocks and estimated wires. Give PROFILE_SPEF for a routed one.
+PROFILE_DB ?= $(FLOW_BUILD)/5_place.odb
+PROFILE_SPEF ?=
+slack-profile:
+	$(call own_check,PROFILE_DB=$(PROFILE_DB) PROFILE_SPEF=$(PROFILE_SPEF) \
+	  openroad -no_init -exit scripts/slack_profile.tcl,slack_profile)
 
 # Run all six after the routed build, and fail if any fails
 own-checks:

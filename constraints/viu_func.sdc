@@ -9,8 +9,11 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# Read the core period
+source [file join [file dirname [info script]] core_period.tcl]
+
 # Define the core clock
-create_clock -name core_clk -period 904 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -143,7 +146,7 @@ if {$::scan_controls_free} {
 # Each crossing starts at a register of viu_cdc. One core period is at most half the time that a request
 # takes through its two-flop synchronizer in either direction, so H and the status copy settle before the
 # request that qualifies them is seen. The hold checks are cut because the two clocks have no phase relation.
-set crossing_bound 904
+set crossing_bound $core_period
 
 # Bound H into the active set
 set held_set [get_cells {u_cdc/held_set*}]
@@ -179,7 +182,7 @@ set_false_path -hold -from $status_acknowledge -to [get_clocks core_clk]
 # Both resets may be asserted at any time and are released through their synchronizers. Each is bounded
 # from its pin to its synchronizer by one core period, and the removal check is cut because the two stages
 # absorb a release that lands near the clock edge.
-set reset_bound 904
+set reset_bound $core_period
 set core_reset_sync [get_cells {u_core_reset_sync/*_stage$*}]
 set apb_reset_sync [get_cells {u_apb_reset_sync/*_stage$*}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports frame_rstn_in] -to $core_reset_sync

@@ -5,6 +5,9 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# Read the core period
+source [file join [file dirname [info script]] core_period.tcl]
+
 # Define the shift clocks
 # The tester shifts every chain at 10 ns, and every clock takes the APB uncertainty.
 set shift_period 10000
@@ -84,9 +87,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # one core period, as in functional mode, and the removal check is cut.
 set core_reset_sync [get_cells {u_core_reset_sync/*_stage$*}]
 set apb_reset_sync [get_cells {u_apb_reset_sync/*_stage$*}]
-set_max_delay 904 -ignore_clock_latency -from [get_ports frame_rstn_in] -to $core_reset_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports frame_rstn_in] -to $core_reset_sync
 set_false_path -hold -from [get_ports frame_rstn_in] -to $core_reset_sync
-set_max_delay 904 -ignore_clock_latency -from [get_ports apb_presetn_in] -to $apb_reset_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_ports apb_presetn_in] -to $apb_reset_sync
 set_false_path -hold -from [get_ports apb_presetn_in] -to $apb_reset_sync
 
 # Bound the reset feedthroughs
@@ -108,6 +111,6 @@ foreach {start capture} {
   {u_cdc/status_held*} apb_pclk
   {u_cdc/status_request$*} apb_pclk
 } {
-  set_max_delay 904 -ignore_clock_latency -from [get_cells $start] -to [get_clocks $capture]
+  set_max_delay $core_period -ignore_clock_latency -from [get_cells $start] -to [get_clocks $capture]
   set_false_path -hold -from [get_cells $start] -to [get_clocks $capture]
 }

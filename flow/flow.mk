@@ -9,18 +9,22 @@ export FLOW_SDC
 RTL_FILES := $(addprefix rtl/,viu_sync.sv viu_reset_sync.sv viu_clock_gate.sv viu_sram.sv viu_input.sv \
   viu_splat.sv viu_bank.sv viu_readout.sv viu_normalize.sv viu_blend.sv viu_regs.sv viu_cdc.sv viu.sv)
 FLOW_COMMON := flow/scripts/settings.tcl flow/scripts/libraries.tcl flow/scripts/constraints.tcl
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/core_period.tcl design.json
 FLOW_VIEWS := $(foreach corner,SS TT FF,$(FLOW_BUILD)/viu_func_$(corner).lib $(FLOW_BUILD)/viu_shift_$(corner).lib \
     $(FLOW_BUILD)/6_final_$(corner).spef) \
   $(FLOW_BUILD)/viu.lef $(foreach mode,func shift,$(FLOW_BUILD)/6_final_$(mode).sdc) \
   $(foreach corner,SS TT FF,$(FLOW_BUILD)/reports/6_final_corner_$(corner).log) \
   $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final_pins.rst
 
+# Read the core period of the speed grade from the design description
+CORE_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"]))')
+
 # Synthesis settings on make's command line
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin, and the clock
-# gates stay free because the RTL instantiates them.
+# gates stay free because the RTL instantiates them. ABC maps for the core period.
 SYNTH_WORK := $(abspath $(FLOW_BUILD)/synth)
 SYNTH_ARGS_LINE := DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(SYNTH_WORK) NUM_CORES=8 \
-  SDC_FILE=$(abspath $(FLOW_SDC)) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*'
+  SDC_FILE=$(abspath $(FLOW_BUILD)/synth_clocks.sdc) ABC_CLOCK_PERIOD_IN_PS=$(CORE_PERIOD_PS) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*'
 OPENROAD_RUN := env time -f 'Elapsed time: %E, peak memory %M kB' openroad -no_init -exit
 
 # Rewrite a stamp only when the hash of its inputs changes
@@ -54,11 +58,15 @@ final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_VIEWS)
 
 # Synthesis
+# The platform's synthesis copies its constraints file alone into a folder of its own, where the reader of the
+# core period is out of reach, so it gets the two clocks only. ABC reads no more than the period.
 $(FLOW_STAMPS)/synth: FORCE
-	$(call flow_stamp,$(RTL_FILES) flow/config.mk $(FLOW_SDC),$(SYNTH_ARGS_LINE))
+	$(call flow_stamp,$(RTL_FILES) flow/config.mk,$(SYNTH_ARGS_LINE))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth
 	@mkdir -p $(FLOW_LOGS)
+	printf '%s\n' 'create_clock -name core_clk -period $(CORE_PERIOD_PS) [get_ports core_clk]' \
+	  'create_clock -name apb_pclk -period 5000 [get_ports apb_pclk_in]' > $(FLOW_BUILD)/synth_clocks.sdc
 	rm -rf $(SYNTH_WORK) $@
 	set -o pipefail; env time -f 'Elapsed time: %E, peak memory %M kB' \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) $(SYNTH_ARGS_LINE) synth 2>&1 | tee $(FLOW_LOGS)/1_synth.log
@@ -67,7 +75,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth
 
 # Floorplan
 $(FLOW_STAMPS)/floorplan: $(FLOW_BUILD)/1_synth.v FORCE
-	$(call flow_stamp,$< flow/scripts/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
 	$(call flow_stage,flow/scripts/floorplan.tcl,2_floorplan)
@@ -88,21 +96,21 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_STAMPS)/scan
 
 # Global placement
 $(FLOW_STAMPS)/global_place: $(FLOW_BUILD)/4_scan.odb FORCE
-	$(call flow_stamp,$< flow/scripts/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_STAMPS)/global_place
 	$(call flow_stage,flow/scripts/global_place.tcl,5_1_global_place)
 
 # Detailed placement and timing repair
 $(FLOW_STAMPS)/place: $(FLOW_BUILD)/5_1_global_place.odb FORCE
-	$(call flow_stamp,$< flow/scripts/place.tcl flow/scripts/place_reports.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/place.tcl flow/scripts/place_reports.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/5_place.odb: $(FLOW_STAMPS)/place
 	$(call flow_stage,flow/scripts/place.tcl,5_place)
 
 # Scan chain stitching
 $(FLOW_STAMPS)/stitch: $(FLOW_BUILD)/5_place.odb FORCE
-	$(call flow_stamp,$< flow/scripts/stitch.tcl flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/stitch.tcl flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/5_2_stitch.odb: $(FLOW_STAMPS)/stitch
 	$(call flow_stage,flow/scripts/stitch.tcl,5_2_stitch)
@@ -110,27 +118,27 @@ $(FLOW_BUILD)/5_2_stitch.odb: $(FLOW_STAMPS)/stitch
 # Clock tree, then timing repair at both corners
 FLOW_CORNERS := flow/scripts/corners.tcl flow/scripts/timing_reports.tcl
 $(FLOW_STAMPS)/cts_tree: $(FLOW_BUILD)/5_2_stitch.odb FORCE
-	$(call flow_stamp,$< flow/scripts/cts.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/cts.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/6_1_cts_tree.odb: $(FLOW_STAMPS)/cts_tree
 	$(call flow_stage,flow/scripts/cts.tcl,6_1_cts_tree)
 
 $(FLOW_STAMPS)/cts: $(FLOW_BUILD)/6_1_cts_tree.odb FORCE
-	$(call flow_stamp,$< flow/scripts/cts_repair.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/cts_repair.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_STAMPS)/cts
 	$(call flow_stage,flow/scripts/cts_repair.tcl,6_cts)
 
 # Routing
 $(FLOW_STAMPS)/route: $(FLOW_BUILD)/6_cts.odb FORCE
-	$(call flow_stamp,$< flow/scripts/route.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/route.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/7_route.odb: $(FLOW_STAMPS)/route
 	$(call flow_stage,flow/scripts/route.tcl,7_route)
 
 # Engineering change on the routed block
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/7_route.odb FORCE
-	$(call flow_stamp,$< flow/scripts/eco.tcl flow/scripts/feedthrough.tcl flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC))
+	$(call flow_stamp,$< flow/scripts/eco.tcl flow/scripts/feedthrough.tcl flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_stage,flow/scripts/eco.tcl,8_eco)
@@ -142,7 +150,7 @@ $(FLOW_BUILD)/8_eco_swaps.txt: $(FLOW_BUILD)/8_eco.odb
 # the swaps change (run AD). The swap list is therefore an input of its own.
 $(FLOW_STAMPS)/window: $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/8_eco_swaps.txt FORCE
 	$(call flow_stamp,$< $(FLOW_BUILD)/8_eco_swaps.txt flow/scripts/window_measure.tcl flow/scripts/window_stack.tcl flow/scripts/stack_procs.tcl \
-	  flow/scripts/window_tune.tcl flow/scripts/netlist_procs.tcl flow/scripts/corner_libraries.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	  flow/scripts/window_tune.tcl flow/scripts/netlist_procs.tcl flow/scripts/corner_libraries.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/8_tune.odb: $(FLOW_STAMPS)/window
 	@mkdir -p $(FLOW_BUILD)/reports
@@ -197,12 +205,12 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 
 # The functional session extracts the wires, and the shift session of the same corner reads them.
 $(FLOW_BUILD)/viu_func_%.lib $(FLOW_BUILD)/6_final_%.spef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl \
-    flow/scripts/corner_libraries.tcl constraints/viu_views.sdc constraints/viu_func.sdc
+    flow/scripts/corner_libraries.tcl constraints/viu_views.sdc constraints/viu_func.sdc constraints/core_period.tcl design.json
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/views_func_$*.log
 
 $(FLOW_BUILD)/viu_shift_%.lib: $(FLOW_BUILD)/6_final_%.spef flow/scripts/views.tcl flow/scripts/corner_libraries.tcl \
-    constraints/viu_views.sdc constraints/viu_shift.sdc
+    constraints/viu_views.sdc constraints/viu_shift.sdc constraints/core_period.tcl design.json
 	set -o pipefail; VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD_RUN) flow/scripts/views.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/views_shift_$*.log
 
@@ -216,7 +224,8 @@ $(FLOW_BUILD)/reports/6_final_corner_%.log: $(FLOW_BUILD)/6_final_%.spef flow/sc
 	  $(OPENROAD_RUN) flow/scripts/corner_report.tcl 2>&1 | tee $@.new
 	mv $@.new $@
 
-$(FLOW_BUILD)/6_final_%.sdc: $(FLOW_BUILD)/6_final_SS.spef flow/scripts/mode_sdc.tcl constraints/viu_%.sdc
+$(FLOW_BUILD)/6_final_%.sdc: $(FLOW_BUILD)/6_final_SS.spef flow/scripts/mode_sdc.tcl constraints/viu_%.sdc \
+    constraints/core_period.tcl design.json
 	set -o pipefail; SDC_MODE=$* $(OPENROAD_RUN) flow/scripts/mode_sdc.tcl 2>&1 | tee $(FLOW_LOGS)/sdc_$*.log
 
 # Rebuild every view from a clean checkout and sign off
