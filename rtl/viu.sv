@@ -127,9 +127,6 @@ module viu #(
   logic [3:0][51:0]            view0_read_entry;
   logic [3:0]                  view1_read_valid;
   logic [3:0][51:0]            view1_read_entry;
-  logic [3:0]                  view0_sweep_done;
-  logic [3:0]                  view1_sweep_done;
-  logic                        sweep_done;
 
   logic [NORM_LANES-1:0]       lane_valid;
   logic [NORM_LANES-1:0][51:0] lane_entry;
@@ -249,7 +246,6 @@ module viu #(
     .view1_valid       (s1_axis_tvalid),
     .view1_data        (s1_axis_tdata[41:0]),
     .view1_last        (s1_axis_tlast),
-    .sweep_done        (sweep_done),
     .factor_start      (factor_start),
     .factor_step       (factor_step),
     .running           (running),
@@ -350,8 +346,7 @@ module viu #(
       .readout_valid        (view0_request_valid[bank]),
       .readout_address      (view0_request_address),
       .read_valid           (view0_read_valid[bank]),
-      .read_entry           (view0_read_entry[bank]),
-      .sweep_done           (view0_sweep_done[bank])
+      .read_entry           (view0_read_entry[bank])
     );
   end
 
@@ -372,12 +367,9 @@ module viu #(
       .readout_valid        (view1_request_valid[bank]),
       .readout_address      (view1_request_address),
       .read_valid           (view1_read_valid[bank]),
-      .read_entry           (view1_read_entry[bank]),
-      .sweep_done           (view1_sweep_done[bank])
+      .read_entry           (view1_read_entry[bank])
     );
   end
-
-  assign sweep_done = (&view0_sweep_done) && (&view1_sweep_done);
 
   // Read the finished columns out
   viu_readout #(

@@ -19,8 +19,7 @@ module viu_bank (
   input  logic [5:0]  readout_address,
 
   output logic        read_valid,
-  output logic [51:0] read_entry,
-  output logic        sweep_done
+  output logic [51:0] read_entry
 );
 
   logic        request_splat;
@@ -37,10 +36,11 @@ module viu_bank (
   logic        merge_splat;
   logic        merge_readout;
   logic [5:0]  merge_address;
-  logic        pending_address_match;
-  logic        written_match;
-  logic        written_splat_match;
-  logic        pending_match;
+  logic        clear_next;
+  logic        write_next;
+  logic        pending_next;
+  logic        written_next;
+  logic        written_splat_next;
   logic        use_write_data;
   logic        use_read_data;
 
@@ -127,16 +127,24 @@ module viu_bank (
 
   always_ff @(posedge clock) begin
     merge_address <= request_address;
-    pending_address_match <= request_address == merge_address;
-    written_match <= (request_address == write_address) && write_enable;
-    written_splat_match <= (request_address == write_address) && write_enable && !write_clear;
+  end
+
+  // Decode the forwarding selects a cycle ahead
+  // The selects are registered from the next values of the write enable and clear, so that the write enable,
+  // which the merge forms late in its cycle, never drives the 64 select loads in front of the merge.
+  assign clear_next = sweeping || merge_readout;
+  assign write_next = !reset && (clear_next || merge_write);
+  assign pending_next = (request_address == merge_address) && write_next;
+  assign written_next = (request_address == write_address) && write_enable;
+  assign written_splat_next = written_next && !write_clear;
+
+  always_ff @(posedge clock) begin
+    use_write_data <= pending_next ? !clear_next : written_splat_next;
+    use_read_data <= !pending_next && !written_next;
   end
 
   // Forward the entry
   // A clear that is still to land selects neither source, which gives an empty entry.
-  assign pending_match = pending_address_match && write_enable;
-  assign use_write_data = pending_match ? !write_clear : written_splat_match;
-  assign use_read_data = !pending_match && !written_match;
   assign old_entry = (write_data & {64{use_write_data}}) | (sram_read_data & {64{use_read_data}});
   assign old_disparity = old_entry[63:52];
   assign old_weight = old_entry[51:45];
@@ -197,7 +205,5 @@ module viu_bank (
       sweep_address <= sweep_address + 6'd1;
     end
   end
-
-  assign sweep_done = !sweeping;
 
 endmodule

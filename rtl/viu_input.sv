@@ -12,7 +12,6 @@ module viu_input (
   input  logic [41:0] view1_data,
   input  logic        view1_last,
 
-  input  logic        sweep_done,
   input  logic [7:0]  factor_start,
   input  logic [15:0] factor_step,
 
@@ -47,6 +46,8 @@ module viu_input (
   logic [41:0] port1_data;
   logic        port1_last;
 
+  logic [6:0]  sweep_count;
+  logic        sweep_done;
   logic        waiting;
   logic        idle;
   logic        in_line;
@@ -81,6 +82,19 @@ module viu_input (
     port1_data <= view1_data;
     port1_last <= view1_last;
   end
+
+  // Count out the clear sweep of the banks
+  // Every bank engine leaves reset on the same edge and clears its 64 entries in 64 cycles, so this count ends
+  // with the sweeps without gathering a done signal from eight channels across the block.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      sweep_count <= 7'd0;
+    end else if (!sweep_done) begin
+      sweep_count <= sweep_count + 7'd1;
+    end
+  end
+
+  assign sweep_done = sweep_count[6];
 
   // Decode the slot of the pixels in the port registers
   // The slot counts port cycles from the first view 0 pixel of the line, which is slot 0 and arrives while idle.

@@ -72,6 +72,8 @@ module viu_splat #(
   logic [11:0]        second_green;
   logic [11:0]        second_blue;
   logic [11:0]        weight_disparity;
+  logic [12:0]        weight_disparity_low;
+  logic [12:0]        weight_disparity_high;
 
   logic [7:0]         second_column;
   logic [3:0]         first_hit;
@@ -226,6 +228,8 @@ module viu_splat #(
     second_green <= second_green_product[13:2];
     second_blue <= second_blue_product[13:2];
     weight_disparity <= target_disparity;
+    weight_disparity_low <= {1'b0, target_disparity} - {1'b0, depth_tolerance};
+    weight_disparity_high <= {1'b0, target_disparity} + {1'b0, depth_tolerance};
   end
 
   // Route each target to the bank of its column
@@ -245,9 +249,11 @@ module viu_splat #(
     end
   end
 
-  // Bound the depth tolerance for the bank compare
+  // Give the banks the disparity and its tolerance bounds
+  // The bounds are registered here, so that the bank's held registers at the far end of the band take no adder.
+  // The tolerance changes only at a frame start, when no pixel is in this pipeline.
   assign disparity = weight_disparity;
-  assign disparity_low = {1'b0, weight_disparity} - {1'b0, depth_tolerance};
-  assign disparity_high = {1'b0, weight_disparity} + {1'b0, depth_tolerance};
+  assign disparity_low = weight_disparity_low;
+  assign disparity_high = weight_disparity_high;
 
 endmodule
