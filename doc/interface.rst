@@ -3,7 +3,7 @@ Glaslyn-VIU interface
 
 This page gives everything that can be seen at the ports and registers of the hard macro ``viu``. You can verify
 the block from it together with the arithmetic in the plan (sections Splat generator to Blend). Times are in
-core clock cycles of 904 ps unless an APB clock cycle is named.
+core clock cycles of 833 ps unless an APB clock cycle is named.
 
 Ports
 -----
@@ -23,7 +23,7 @@ pin stands at the same x as its south twin.
      - 1
      - in
      - west, centre
-     - Core clock, 904 ps
+     - Core clock, 833 ps
    * - ``s0_axis_tvalid``
      - 1
      - in
@@ -299,7 +299,7 @@ falls, has its copy sent after the reset, and that copy reaches the registers wi
 ``apb_presetn_in`` rises. Later frame starts in the same reset make no copy, except that a core reset drops the
 waiting copy and lets the next frame start take its place. While the waiting copy is being sent, a frame start up to
 26 cycles after the rise makes no copy either, and the copies then lag the core by two frames until the next frame
-start. A frame start 34 or more cycles after the rise always makes its copy, and one 27 to 33 cycles after it may or
+start. A frame start 37 or more cycles after the rise always makes its copy, and one 27 to 36 cycles after it may or
 may not, depending on the phase of the two clocks. A frame start 14 to 26 cycles before the fall either has its copy
 sent after the reset in the same way or has it cleared by the reset. Where no copy is sent after the reset, every
 frame start from the rise on makes its copy, which reaches the registers within four APB cycles after the later of

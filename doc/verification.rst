@@ -145,6 +145,13 @@ You can change the delays and the select of the ``COMMIT`` write with plusargs i
 ``+commit_select=7`` the write leaves out copy 3, and the run fails on every case because copy 3 never loads a
 set.
 
+The stack testbench fixes its core period in a constant, so the script builds it from a copy in its work folder in
+which that one line takes the core period from ``design.json``. The testbench makes its clock from two equal half
+periods at a resolution of 1 ps, so an odd period runs 1 ps long while the testbench places its writes with the
+period it was given. At 833 ps the error outgrows the 22 ns margin of the cases at the synchronizer, and those cases
+fail on the testbench's own arithmetic. An odd period is therefore simulated at the even periods on either side of it,
+832 and 834 ps for 833 ps. The table above was made at 904 ps.
+
 Results
 -------
 
@@ -203,3 +210,14 @@ either status handshake mutant applied to a copy of the RTL gave a newer copy fo
 32 cycles. For a release 200 ps after an APB clock edge, as the bench drives it, both mutants differ at 24 cycles
 when the release comes early in a core cycle and at 25 when it comes late. The ``status_reset`` run places its
 ``tuser`` there, and both mutants fail it on the reads of ``STATUS`` after those two releases.
+
+A simulation of the same kind at 833 ps made no copy for a ``tuser`` up to 30 to 35 cycles after the release and a
+copy from 31 to 36 cycles on, so the stated bound is now 37. The window is set by the APB clock, and 37 cycles of
+833 ps (30.8 ns) match 34 cycles of 904 ps (30.7 ns). A frame start up to 14 cycles before the fall always had its
+copy sent after the reset, no dropped set loaded at a frame start more than 6 cycles after the fall, and every copy
+reached the registers within 17.5 ns of the later of its ``tuser`` and the release, so the other figures hold at 833
+ps. The ``status_reset`` run keeps the reset times and ``tuser`` offsets that were chosen at 904 ps, and it fails at
+833 ps. Its second reset, 2,941 APB cycles from core cycle 523, ends at cycle 18,180, after the third reset is due
+at cycle 17,094. The testbench asserts the third reset in the same time step as the release, so the APB domain stays
+in reset to the end of the run and seven accesses never complete. Its ``tuser`` 34 cycles after the last release
+also falls inside the new window.

@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from viu_model import (  # noqa: E402
-    APB_PERIOD, COLUMNS, COMMIT, COMMIT_DELAY, DEPTH_TOL, EARLY_TUSER, FACTOR_START, FACTOR_STEP, ID,
-    LINE_CYCLES, MAX_DISPARITY, OFF_SLOT, OUTPUT_COLUMNS, RESET_CONFIG, STATUS, TLAST_ERRORS, Config,
+    APB_PERIOD, APB_PERIOD_NS, CORE_PERIOD_NS, COLUMNS, COMMIT, COMMIT_DELAY, DEPTH_TOL, EARLY_TUSER, FACTOR_START,
+    FACTOR_STEP, ID, LINE_CYCLES, MAX_DISPARITY, OFF_SLOT, OUTPUT_COLUMNS, RESET_CONFIG, STATUS, TLAST_ERRORS, Config,
     ModelError, Operation, Pixel, Viu, output_cycle, pack_pixel, position, splat)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -23,8 +23,10 @@ SEPARATOR = 0xFFFFFFFF
 
 # Keep ops accesses 66 cycles clear of an APB reset's end
 # The testbench makes its own access in the first APB cycle after each reset, and an ops access due within 8 APB
-# cycles would displace it.
+# cycles would displace it. That access can trail the reset's end by two APB cycles, so the room must be longer than
+# ten APB cycles.
 BENCH_ROOM = 66
+assert BENCH_ROOM > 10 * APB_PERIOD
 
 
 def apb_reset_gap(length):
@@ -676,7 +678,7 @@ def resets_transfer():
         write = case.commit(start + 1310, next(chosen))
         release = case.core_reset(write + delay, note=f'core reset {delay} cycles after COMMIT')
         frame(start, until=write + delay + 40)
-        following = write + 2400
+        following = first_frame_after(write)
         assert following >= release + 100
         return following
 
@@ -949,6 +951,8 @@ def main():
         if unknown:
             parser.error('unknown run ' + ' '.join(sorted(unknown)))
 
+    print(f'core clock {CORE_PERIOD_NS} ns and APB clock {APB_PERIOD_NS} ns from design.json, '
+          f'{APB_PERIOD:.3f} core cycles an APB cycle', flush=True)
     stale = []
     total = 0
     for run in runs:

@@ -1,17 +1,21 @@
 # Glaslyn-VIU reference model tests
 
+import math
 import random
 import unittest
 from fractions import Fraction
 
 from viu_model import (
-    COLUMNS, COMMIT, DEPTH_TOL, EARLY_TUSER, EMPTY, FACTOR_START, FACTOR_STEP, ID,
-    OFF_SLOT, OUTPUT_COLUMNS, RECIPROCAL, RESET_CONFIG, STATUS, TLAST_ERRORS, Config, ModelError, Operation,
-    Pixel, Target, Viu, accumulator, blend, factor, merge, normalize, pack_pixel,
-    position, render_line, splat, unpack_output, view1_factor)
+    ACCESS_CYCLES, APB_PERIOD, COLUMNS, COMMIT, COMMIT_DELAY, DEPTH_TOL, DROPPED_LOAD, EARLY_TUSER, EMPTY,
+    FACTOR_START, FACTOR_STEP, ID, OFF_SLOT, OUTPUT_COLUMNS, RECIPROCAL, RESET_CONFIG, STATUS, TLAST_ERRORS, Config,
+    ModelError, Operation, Pixel, Target, Viu, accumulator, blend, factor, merge, normalize, pack_pixel, position,
+    render_line, splat, unpack_output, view1_factor)
 
 
 LINE_CYCLES = 8224
+
+# Frame start that a COMMIT written by cycle 200 reaches
+FIRST_FRAME = COMMIT_DELAY + 200
 
 
 def output_cycle(start, column):
@@ -452,7 +456,7 @@ class ResetTest(unittest.TestCase):
     def test_core_reset_reloads_the_committed_set(self):
         view0, view1 = full_line(12)
         config = Config(30, 0x0040, 0x100)
-        first = 2500
+        first = FIRST_FRAME
         second = first + LINE_CYCLES + 200
         stimulus = line_stimulus(first, view0, view1)
         stimulus.update(line_stimulus(second, view0, view1))
@@ -467,7 +471,7 @@ class ResetTest(unittest.TestCase):
         view0, view1 = full_line(13)
         old = Config(30, 0x0040, 0x100)
         new = Config(200, 0xFF00, 0x004)
-        first = 2500
+        first = FIRST_FRAME
         second = first + LINE_CYCLES
         stimulus = line_stimulus(first, view0, view1)
         stimulus.update(line_stimulus(second, view0, view1))
@@ -491,12 +495,13 @@ class ResetTest(unittest.TestCase):
         view0, view1 = full_line(13)
         old = Config(30, 0x0040, 0x100)
         new = Config(200, 0xFF00, 0x004)
-        first = 2500
+        first = FIRST_FRAME
         second = first + LINE_CYCLES
         stimulus = line_stimulus(first, view0, view1)
         stimulus.update(line_stimulus(second, view0, view1))
         operations = commit_operations(20, old) + commit_operations(first + 1000, new)
-        for before, choices in ((27, [second]), (28, [])):
+        limit = math.ceil(APB_PERIOD) + 1 + DROPPED_LOAD
+        for before, choices in ((limit, [second]), (limit + 1, [])):
             reset = [Operation(second - before, 'apb_reset', length=4)]
             for load_dropped in (False, True):
                 model, result = run_model(stimulus, operations + reset, second + 100, load_dropped)
@@ -510,7 +515,7 @@ class ResetTest(unittest.TestCase):
         stimulus[starts[1] + 11] = (grey(1, 0), stimulus[starts[1] + 11][1])
         stimulus[starts[2] + 11] = (grey(1, 0), stimulus[starts[2] + 11][1])
         reset = starts[0] + 1000
-        length = (starts[2] + 1000 - reset) * 904 // 5000
+        length = int((starts[2] + 1000 - reset) / APB_PERIOD)
         operations = [Operation(reset, 'apb_reset', length=length),
                       Operation(starts[2] + 1500, 'read', STATUS), Operation(starts[2] + 1530, 'read', OFF_SLOT),
                       Operation(starts[3] + 300, 'read', STATUS), Operation(starts[3] + 330, 'read', OFF_SLOT)]
@@ -538,8 +543,8 @@ def frame_stimulus(starts, seed=14):
 class CommitTest(unittest.TestCase):
     def test_commit_applies_from_the_delay_on(self):
         config = Config(1, 2, 3)
-        stimulus = frame_stimulus([2500, 2500 + LINE_CYCLES])
-        model, result = run_model(stimulus, commit_operations(100, config), 2500 + LINE_CYCLES + 10)
+        stimulus = frame_stimulus([FIRST_FRAME, FIRST_FRAME + LINE_CYCLES])
+        model, result = run_model(stimulus, commit_operations(100, config), FIRST_FRAME + LINE_CYCLES + 10)
         self.assertEqual([frame[1] for frame in result.frames], [config, config])
 
     def test_frame_start_in_the_uncertain_window_is_refused(self):
@@ -621,6 +626,10 @@ class RegisterTest(unittest.TestCase):
     def test_accesses_must_not_overlap(self):
         with self.assertRaises(ModelError):
             run_model({}, [Operation(10, 'read', ID), Operation(20, 'read', ID)], 100)
+
+    def test_access_time_covers_four_apb_cycles(self):
+        # The testbench starts an access at the first APB edge after its cycle and ends it three edges later.
+        self.assertGreater(ACCESS_CYCLES, 4 * APB_PERIOD)
 
 
 if __name__ == '__main__':

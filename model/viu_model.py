@@ -1,6 +1,8 @@
 # Glaslyn-VIU reference model
 
+import json
 import math
+import os
 from dataclasses import dataclass, field
 
 # Line geometry
@@ -19,10 +21,26 @@ MAX_WEIGHT = 127
 MAX_COLOUR = 1023
 COUNTER_MAX = 0xFFFF
 
+# Clock periods of the speed grade
+# The design description lists the core clock first.
+DESIGN = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'design.json')
+
+
+def read_periods(path=DESIGN):
+    with open(path) as handle:
+        clocks = json.load(handle)['clocks']
+    apb = next(clock for clock in clocks if clock['port'] == 'apb_pclk_in')
+    return clocks[0]['period_ns'], apb['period_ns']
+
+
+CORE_PERIOD_NS, APB_PERIOD_NS = read_periods()
+
 # Crossing and reset timing
-APB_PERIOD = 5.0 / 0.904
+# A write ends at most four APB cycles after its cycle in ops.txt, and a COMMIT is loaded at the first frame start
+# 2 us after that. The sum is rounded up to a hundred core cycles.
+APB_PERIOD = APB_PERIOD_NS / CORE_PERIOD_NS
 ACCESS_CYCLES = 28
-COMMIT_DELAY = 2300
+COMMIT_DELAY = 100 * math.ceil((2000.0 + 4 * APB_PERIOD_NS) / CORE_PERIOD_NS / 100)
 COMMIT_GUARD = 50
 QUEUE_GAP = 200
 RESET_IGNORE = 64
@@ -529,7 +547,7 @@ class Viu:
             raise ModelError(f'access at {cycle} starts before the previous one has completed')
         self.apb_free = cycle + ACCESS_CYCLES
         if cycle < self.apb_reset_end + 20:
-            self.apb_free += 17
+            self.apb_free += math.ceil(3 * APB_PERIOD)
         if not op.select & 1:
             raise ModelError('an access must select this copy, or nobody completes it')
 
