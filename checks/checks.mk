@@ -56,11 +56,13 @@ power-breakdown:
 	$(call own_check,openroad -no_init -exit scripts/power_breakdown.tcl,power_breakdown_run)
 
 # Profile the core clock endpoints below zero by unit and cause
-# A placed database is timed with ideal clocks and estimated wires. Give PROFILE_SPEF for a routed one.
+# A database before routing is timed with estimated wires, and with ideal clocks until the tree is built.
+# Give PROFILE_SPEF for a routed one, and PROFILE_MARGIN to count the endpoints below a margin in ps.
 PROFILE_DB ?= $(FLOW_BUILD)/5_place.odb
 PROFILE_SPEF ?=
+PROFILE_MARGIN ?= 0
 slack-profile:
-	$(call own_check,PROFILE_DB=$(PROFILE_DB) PROFILE_SPEF=$(PROFILE_SPEF) \
+	$(call own_check,PROFILE_DB=$(PROFILE_DB) PROFILE_SPEF=$(PROFILE_SPEF) PROFILE_MARGIN=$(PROFILE_MARGIN) \
 	  openroad -no_init -exit scripts/slack_profile.tcl,slack_profile)
 
 # Run all six after the routed build, and fail if any fails

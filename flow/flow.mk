@@ -103,7 +103,7 @@ $(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_STAMPS)/global_place
 
 # Detailed placement and timing repair
 $(FLOW_STAMPS)/place: $(FLOW_BUILD)/5_1_global_place.odb FORCE
-	$(call flow_stamp,$< flow/scripts/place.tcl flow/scripts/place_reports.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
+	$(call flow_stamp,$< flow/scripts/place.tcl flow/scripts/place_reports.tcl flow/scripts/macro_gates.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/5_place.odb: $(FLOW_STAMPS)/place
 	$(call flow_stage,flow/scripts/place.tcl,5_place)
@@ -118,7 +118,7 @@ $(FLOW_BUILD)/5_2_stitch.odb: $(FLOW_STAMPS)/stitch
 # Clock tree, then timing repair at both corners
 FLOW_CORNERS := flow/scripts/corners.tcl flow/scripts/timing_reports.tcl
 $(FLOW_STAMPS)/cts_tree: $(FLOW_BUILD)/5_2_stitch.odb FORCE
-	$(call flow_stamp,$< flow/scripts/cts.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
+	$(call flow_stamp,$< flow/scripts/cts.tcl flow/scripts/macro_gates.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/6_1_cts_tree.odb: $(FLOW_STAMPS)/cts_tree
 	$(call flow_stage,flow/scripts/cts.tcl,6_1_cts_tree)

@@ -8,16 +8,23 @@ source flow/scripts/libraries.tcl
 read_db $::env(PROFILE_DB)
 
 # Time it with the functional constraints
-# A routed block reads its extracted wires and propagates its tree. A placed block has no tree yet, so its clocks
-# stay ideal and its wires are estimated from the placement.
+# A block with a clock tree propagates it, and a routed block reads its extracted wires. Otherwise the wires
+# are estimated from the placement, and a placed block without a tree keeps its clocks ideal.
 set routed [expr {[info exists ::env(PROFILE_SPEF)] && $::env(PROFILE_SPEF) != ""}]
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {!$routed} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 source flow/scripts/constraints.tcl
 if {$routed} {
   read_spef $::env(PROFILE_SPEF)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+puts "slack_profile: clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}], wires [expr {$routed ? "extracted" : "estimated"}]"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -33,6 +40,9 @@ set wire_share 0.33
 set skew_ps 20.0
 set slow_slew_ps 120.0
 set profile_limit 5000
+
+# Count the endpoints below the margin, zero unless PROFILE_MARGIN gives one in ps
+set margin [expr {[info exists ::env(PROFILE_MARGIN)] ? $::env(PROFILE_MARGIN) : 0.0}]
 
 # Give each endpoint its unit
 proc unit_of {name} {
@@ -75,8 +85,9 @@ proc clock_arrival {point} {
 
 # Collect the failing core clock endpoints
 set ends [find_timing_paths -path_delay max -group_path_count $profile_limit -endpoint_path_count 1 \
-  -slack_max 0 -to [get_clocks core_clk]]
-puts "slack_profile: [llength $ends] core_clk endpoints below zero at [get_property [get_clocks core_clk] period] ps"
+  -slack_max $margin -to [get_clocks core_clk]]
+puts [format "slack_profile: %d core_clk endpoints below %.1f ps at a period of %.0f ps" [llength $ends] $margin \
+  [get_property [get_clocks core_clk] period]]
 if {[llength $ends] >= $profile_limit} {
   error "slack_profile: $profile_limit endpoints or more fail; the profile would be cut short"
 }

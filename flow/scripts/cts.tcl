@@ -4,6 +4,7 @@ set_thread_count $thread_count
 read_db $build_dir/5_2_stitch.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
+source flow/scripts/macro_gates.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report_dir $build_dir/reports
@@ -59,17 +60,8 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach pin {rclk wclk} {
-    set gate ""
-    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate == ""} {
-      error "no clock gate drives [$inst getName]/$pin"
-    }
-    set iterm [$gate findITerm CLK]
-    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    set iterm [[macro_clock_gate $inst $pin] findITerm CLK]
+    lappend macro_clock_pins [list $iterm [$iterm getNet] [$inst getName]/$pin]
     $iterm disconnect
   }
 }
@@ -98,10 +90,9 @@ foreach iterm [[[$block findBTerm apb_pclk_out] getNet] getITerms] {
   }
 }
 
-# Hang each register file clock gate on the leaf net of the nearest flop of its clock
+# Find the leaf net of the nearest flop of a clock
 proc nearest_clock_net {iterm root} {
   global block
-  lassign [[$iterm getInst] getLocation] mx my
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -125,23 +116,26 @@ proc nearest_clock_net {iterm root} {
   return $best
 }
 
+# Find the driving clock buffer of a net
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Map each leaf net to the clock net that it was built from
 proc trace_root {net} {
-  while {1} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [$net getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [$net getName]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [clock_driver $net]
+    if {$driver == ""} {
+      break
     }
     set net [[$driver findITerm A] getNet]
   }
+  return [$net getName]
 }
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -151,14 +145,62 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Aim the register file clocks ahead of the registers
+# A register file's read data comes 240 ps after its clock pin at SS and feeds the whole merge, while its
+# inputs come straight from registers with time to spare. Each gate therefore takes its clock from the net,
+# on the way from the root to the leaf of its nearest flop, that puts the macro pin closest to the mean
+# register arrival less the lead. The lead keeps the spread of every clock pin within the 80 ps skew target.
+set macro_lead 30.0
+set_propagated_clock [get_clocks core_clk]
+estimate_parasitics -placement
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+    incr arrival_count
+  }
+}
+set macro_target [expr {$arrival_sum / $arrival_count - $macro_lead}]
+puts [format "Flop clock pins: %d, mean arrival %.1f ps, register file target %.1f ps" $arrival_count \
+  [expr {$arrival_sum / $arrival_count}] $macro_target]
+
+# Try each net from the leaf up to the root's first buffer
 foreach item $macro_clock_pins {
-  lassign $item iterm root_net
+  lassign $item iterm root_net macro_pin
   set leaf [nearest_clock_net $iterm [$root_net getName]]
   if {$leaf == ""} {
     error "no leaf of [$root_net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $leaf
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  set best ""
+  set best_arrival 0.0
+  set net $leaf
+  while {[llength [$net getBTerms]] == 0} {
+    $iterm connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
+    $iterm disconnect
+    if {$best == "" || abs($arrival - $macro_target) < abs($best_arrival - $macro_target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+    set driver [clock_driver $net]
+    if {$driver == ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $iterm connect $best
+  puts [format "%s on %s, %.1f ps" $macro_pin [$best getName] $best_arrival]
+}
+
+# Report the register file clocks with every gate hung
+# A gate that joins a net after another was measured slows it a little, so the arrivals move late.
+estimate_parasitics -placement
+foreach item $macro_clock_pins {
+  set macro_pin [lindex $item 2]
+  puts [format "%s at %.1f ps" $macro_pin [get_property [get_pins $macro_pin] arrival_max_rise]]
 }
 
 # Give the trunk double spacing

@@ -4,6 +4,7 @@ set_thread_count $thread_count
 read_db $build_dir/5_1_global_place.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
+source flow/scripts/macro_gates.tcl
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -23,15 +24,7 @@ foreach inst [$block getInsts] {
   set offset $halo
   foreach pin {rclk wclk} {
     set pin_box [[$inst findITerm $pin] getBBox]
-    set gate ""
-    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate == ""} {
-      error "no clock gate drives [$inst getName]/$pin"
-    }
+    set gate [macro_clock_gate $inst $pin]
     $gate swapMaster $gate_master
     set gate_width [$gate_master getWidth]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [[$gate getMaster] getHeight] / 2}]
