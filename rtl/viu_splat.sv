@@ -60,9 +60,8 @@ module viu_splat #(
   logic [11:0]        target_disparity;
   logic [29:0]        target_colour;
 
-  logic               first_valid;
-  logic               second_valid;
-  logic [7:0]         first_column;
+  logic [7:0]         target_second_column;
+  logic [5:0]         first_address;
   logic [4:0]         first_splat_weight;
   logic [3:0]         second_splat_weight;
   logic [11:0]        first_red;
@@ -75,7 +74,7 @@ module viu_splat #(
   logic [12:0]        weight_disparity_low;
   logic [12:0]        weight_disparity_high;
 
-  logic [7:0]         second_column;
+  logic [5:0]         second_address;
   logic [3:0]         first_hit;
   logic [3:0]         second_hit;
 
@@ -207,18 +206,26 @@ module viu_splat #(
   assign second_green_product = target_second_weight * target_colour[19:10];
   assign second_blue_product = target_second_weight * target_colour[29:20];
 
+  // Decode the bank of each target here, a stage ahead of the crossbar
+  // Each bank's select then starts at a register of its own, rather than at a two-bit compare that fans out to the
+  // 47 select inputs of every bank on the far side of the band.
+  assign target_second_column = target_first_column + 8'd1;
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      first_valid <= 1'b0;
-      second_valid <= 1'b0;
+      first_hit <= 4'd0;
+      second_hit <= 4'd0;
     end else begin
-      first_valid <= target_first_valid;
-      second_valid <= target_second_valid;
+      for (int bank = 0; bank < 4; bank++) begin
+        first_hit[bank] <= target_first_valid && (target_first_column[1:0] == 2'(bank));
+        second_hit[bank] <= target_second_valid && (target_second_column[1:0] == 2'(bank));
+      end
     end
   end
 
   always_ff @(posedge clock) begin
-    first_column <= target_first_column;
+    first_address <= target_first_column[7:2];
+    second_address <= target_second_column[7:2];
     first_splat_weight <= target_first_weight;
     second_splat_weight <= target_second_weight;
     first_red <= first_red_product[13:2];
@@ -234,14 +241,10 @@ module viu_splat #(
 
   // Route each target to the bank of its column
   // The two targets are adjacent columns, so no bank ever gets both.
-  assign second_column = first_column + 8'd1;
-
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      first_hit[bank] = first_valid && (first_column[1:0] == 2'(bank));
-      second_hit[bank] = second_valid && (second_column[1:0] == 2'(bank));
       bank_valid[bank] = first_hit[bank] || second_hit[bank];
-      bank_address[bank] = first_hit[bank] ? first_column[7:2] : second_column[7:2];
+      bank_address[bank] = first_hit[bank] ? first_address : second_address;
       bank_weight[bank] = first_hit[bank] ? first_splat_weight : {1'b0, second_splat_weight};
       bank_red[bank] = first_hit[bank] ? first_red : second_red;
       bank_green[bank] = first_hit[bank] ? first_green : second_green;
