@@ -2,7 +2,8 @@ Glaslyn-VIU design plan
 =======================
 
 Glaslyn-VIU is the view interpolation unit of an eight-camera stereo panorama chip. You receive it as one ASAP7
-hard macro, ``viu``, clocked at 904 ps. Each copy renders one eye's half-panorama of 3,840 by 3,840 pixels at
+hard macro, ``viu``. Release 1.2 clocks it at 833 ps, a faster grade than the specification's 904 ps, in the same
+footprint and with the same pins and latency. Each copy renders one eye's half-panorama of 3,840 by 3,840 pixels at
 30 frames a second, and the chip stacks four copies north to south. A copy takes two rectified source views on its
 west edge, splats every source pixel into two target columns of a per-view accumulation window, and reads the
 finished columns out through a normalizer and a blend to one 32-bit stream on its east edge. An APB slave on its
@@ -246,7 +247,7 @@ column t = j - 128 rides on the same timebase.
      - Position p, targets, weights, range check
      -
    * - T + 6
-     - Weighted colours
+     - Weighted colours, tolerance bounds, bank of each target
      -
    * - T + 7
      - Bank crossbar
@@ -442,8 +443,8 @@ Each port's gate therefore lets an edge through only at the end of a cycle in wh
 macro holds its read data between reads, so a port without an edge behaves as one with its enable low. The gates
 stand beside the macro's clock pins and take the strongest size, because each pin loads its gate with 25 fF. The
 gate's clock pin sees the edge before the macro pin, and the enable, which comes from flops of the bank engine, is
-timed at the gate. A port's gate must take its clock from a leaf of the free-running core clock and never from
-behind another gate, which could be closed at the port's edges. The clock tree script checks this.
+timed at the gate. A port's gate must take its clock from the free-running core clock and never from behind another
+gate, which could be closed at the port's edges. The clock tree script checks this.
 
 In shift mode ``test_mode`` holds both gates of every register file open, so each macro clock pin sees every edge
 of ``core_clk``, as it did before the gates. The read and write enables then come from scan flops that are
@@ -532,9 +533,13 @@ Clock tree
 ``core_clk`` enters at the west centre and runs east on an LVT trunk of BUFx12 buffers with double spacing. The
 trunk keeps the minimum width, because M4 to M6 allow only 1, 5 or 9 times the minimum width and a double-width
 wire breaks the router's rules.
-The register files' clock gates hang on the leaf nets of the nearest flops, so the macro pins follow the flops
-of that leaf by the gate's delay rather than being put on a separate macro tree. The targets are an insertion delay of at most 350 ps at every corner and a skew of at most
-80 ps.
+The register files' clock gates are not put on a separate macro tree. Each gate takes its clock from one of the
+nets between the root and the leaf of its nearest flop, the one that brings the macro pin closest to the mean flop
+arrival less 30 ps. A register file's read data leaves 240 ps after its clock pin at SS and feeds the whole merge,
+while its address and data inputs come straight from registers with hundreds of picoseconds to spare, so the lead
+is useful skew. Hung on the leaf itself, as in release 1.1, a macro pin arrived 78 ps after the flops that capture
+its data. The targets are an insertion delay of at most 350 ps at every corner and a skew of at most 80 ps, and the
+lead stays inside both.
 
 APB feedthroughs
 ----------------
@@ -591,8 +596,9 @@ count replaces it. The design is neither padded nor cut to reach the plan.
 Changes after the freeze
 ------------------------
 
-The RTL was frozen for release 1.0. These changes came after it. Release 1.1 is a full rebuild from its RTL
-through every stage of the flow, not an engineering change on the database of release 1.0.
+The RTL was frozen for release 1.0. These changes came after it. Releases 1.1 and 1.2 are full rebuilds from their
+RTL through every stage of the flow, not engineering changes on an earlier database. The release 1.2 changes keep
+every stage boundary of the schedule above, and each one is cycle-for-cycle equal at the block's outputs.
 
 .. list-table::
    :header-rows: 1
@@ -605,3 +611,22 @@ through every stage of the flow, not an engineering change on the database of re
        its test enable
      - The register files took 64.75 of the block's 82.44 mW on the workload in release 1.0, 5.96 mW each for
        clock edges at ports used in 28% of cycles (the run record *Power on the workload*)
+   * - 1.2
+     - The core period is set once, in the design description, at 833 ps
+     - A faster speed grade of the chip runs the core clock at 1.2 GHz with the same row timing in cycles
+   * - 1.2
+     - The bank engine registers its two forwarding selects from the next write enable and clear
+     - At 833 ps on release 1.1's routed block, 236 bank engine endpoints failed from the write enable through the
+       64 loads of each select, worst -63.5 ps
+   * - 1.2
+     - The splat generator registers the depth tolerance bounds in T + 6, and the bank of each target
+     - 34 endpoints failed from the tolerance adder into the banks' held bounds (-38.0 ps), and 314 came within
+       60 ps of failing on the crossbar's select, a two-bit compare with 45 loads in every bank
+   * - 1.2
+     - The input stage counts the 64-cycle clear sweep itself, in place of the AND of the eight bank engines' done
+       signals
+     - The AND ran 100 um across the block into the frame start and the active set's load enable (-22.4 ps)
+   * - 1.2
+     - Each register file gate takes its clock 30 ps ahead of the mean flop arrival (Clock tree)
+     - A register file read into the merge register failed by 17.4 ps with the macro pin 78 ps after its capture
+       flops
