@@ -199,3 +199,37 @@ description.
      - The interface description now says that ``test_mode`` holds the register files' gates open and must stay
        high through shift and capture, and that their contents are lost
      - Not a test item
+
+Cases of the release 1.2 review
+-------------------------------
+
+The 833 ps grade and its retiming were reviewed in the same way, by a reviewer who had only the requirements, the
+changed plan and the interface description. The reviewer worked the registered forwarding selects, the crossbar's
+registered bank hits, the tolerance bounds in T + 6, the local sweep count, the register files' clock lead, the
+status windows after an APB reset at the 6.002 clock ratio, and the port, return chain, feedthrough, insertion and
+skew budgets at 833 ps, and found no fault in them. The two cases below were in the documents before release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H-1
+     - A loaded set, then ``frame_rstn_in`` falls. ``STATUS[0]`` rises only when the APB side sees the
+       acknowledge fall, up to about 10.8 ns later. Software that reads it clear in that gap and writes ``COMMIT``
+       gets its set one frame later than the commit rule promised
+     - low
+     - The interface description now says that ``STATUS[0]`` is set from three APB cycles after the fall, and the
+       commit rule counts from then
+     - Not covered by a bench run
+   * - H-2
+     - The plan gave a 1.35 um margin from die to core on every side and a 0.432 um grid for rows, but the core is
+       89.640 um high, 332 rows of 0.27 um, and 1.404 um inside the die on the north and south
+     - low
+     - The plan now gives the row pitch and both margins. The figures themselves were right
+     - Floorplan check in CI
+

@@ -321,7 +321,8 @@ in the queue register, and a later ``COMMIT`` replaces it, so the core gets the 
 queued one, each at a frame start. Register writes after a ``COMMIT`` never reach the set that it queued.
 
 A ``COMMIT`` takes effect at the first frame start that comes at least 2 us after the write, provided that
-``STATUS[0]`` was clear before the write. It may take effect at an earlier frame start within those 2 us. To switch
+``STATUS[0]`` was clear before the write and at least three APB cycles after the last fall of ``frame_rstn_in``.
+It may take effect at an earlier frame start within those 2 us. To switch
 all four copies on the same frame, wait until ``STATUS[0]`` is clear in every copy, then write ``COMMIT`` once with
 all four select bits high. Time the write from one copy's frame count, which reaches ``STATUS`` within four APB
 cycles of a frame start: read ``STATUS`` until the count changes, and write at once. The write is then at least
@@ -372,7 +373,8 @@ domain is in reset, which extends the access until the reset ends.
        the reset values. After release the bank engines clear all 64 entries of every bank, which takes 70 cycles,
        and the block then waits for a frame start. ``m_axis_tvalid`` is low from the first edge of the reset until
        the first output pixel of that frame. The first frame start loads the last committed set, if one is held on
-       the APB side. Software sees ``STATUS[0]`` set from the reset until that load.
+       the APB side. Software sees ``STATUS[0]`` set from three APB cycles after ``frame_rstn_in`` falls until
+       that load. A read in those three cycles may still show it clear.
    * - ``apb_presetn_in`` low
      - 4 APB cycles
      - Returns the APB registers and the status copies to their reset values, drops a queued set and any transfer

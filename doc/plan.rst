@@ -467,8 +467,9 @@ Floorplan
 
 The outline was sized from the first synthesis, and it stays fixed in later releases so that the chip's
 footprint and pin positions do not move. The first synthesis gave 36,040 cells covering 4,661 um2, and the eight
-register files cover 1,873 um2, so a core at 54% utilization needs 12,100 um2. A 3:2 rectangle of that area, with a margin of 1.35 um
-from die to core and its height rounded up to the 0.432 um grid that the sites, rows and tracks share, gives:
+register files cover 1,873 um2, so a core at 54% utilization needs 12,100 um2. A 3:2 die of that area on the
+0.432 um grid of the sites and tracks, with a core 1.35 um inside it on the west and east and a whole number of
+0.27 um rows high (1.404 um inside on the north and south), gives:
 
 .. list-table::
    :header-rows: 1

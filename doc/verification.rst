@@ -178,6 +178,12 @@ Known weaknesses
        off because no line runs. The clear sweep that follows writes every entry. The ``core_reset`` and
        ``resets_transfer`` runs with the mutant in every bank show the read valid pulse after each release and no
        readout edge that takes it.
+   * - Mutant: a bank's held splat register with its output inverted
+     - Yosys reads the register as a load-or-hold multiplexer, and the inverted output also feeds the hold input,
+       so the bit toggles in every cycle that the register holds. It is wrong one edge after the load and right
+       again in the merge cycle, two edges after it, which is the only cycle that reads it. A bank never sees splats
+       in two cycles in a row, so no input sequence shows it. A model of the same bit inverted for good changes the
+       output of every run that carries pixels.
    * - Edges that a clock gate lets through
      - A gate that opens more often than its enable asks changes no result, so no bench run can fail on it. The
        sign-off power run shows the edges at each gated pin, and the power breakdown lists each gate's share of
