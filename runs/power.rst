@@ -142,3 +142,12 @@ longer drive the macro pins but the gates' smaller clock inputs.
 What is left is the fixed 16 mW of the limits, the logic's 17.6 mW and the macros' 14.5 mW. Of the logic, the
 bank engines' 1,840 registers on the free-running clock are the largest part that gating could still reach, which
 needs a clock tree of the project's own for their gated branches (run AC).
+
+Release 1.2 estimate
+--------------------
+
+Release 1.2 runs the core clock at 833 ps. Of release 1.1's 48.05 mW, 16 mW is the fixed power per register file
+that the limits add, and 2.20 mW is leakage (1.17 mW of the table and the register files' 1.03 mW), so 29.85 mW is
+switching and internal power that follows the clock. At 904 / 833 = 1.085 times the edges it becomes 32.39 mW, and
+the estimate before the first run at 833 ps was 50.6 mW, with a few tenths more for the registers that the retiming
+adds and the cells that timing repair adds at the faster clock. The target is 62 mW.
