@@ -172,7 +172,7 @@ set classes [dict create]
 foreach row $rows {
   set key [lrange $row 0 1]
   if {![dict exists $classes $key]} {
-    dict set classes $key [list 0 0.0 ""]
+    dict set classes $key [list 0 1e9 ""]
   }
   lassign [dict get $classes $key] count worst example
   incr count

@@ -56,12 +56,18 @@ proc feedthrough_dont_touch {flag} {
 feedthrough_dont_touch 1
 
 # Repair on the extracted wires
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $capacitance_violations > 0} {
+if {$setup_slack < 0 || $slew_violations > 0 || $capacitance_violations > 0} {
   repair_design
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
-} else {
-  puts "Nothing to repair"
+}
+
+# Give hold a margin for the full route below
+# The new route moves each hold path by a few picoseconds, and a path whose launching register drives the next
+# scan input directly has no cell that the swaps after the route can slow once that register is RVT (run AG:
+# +5.4 ps before the route, -2.1 ps after it, on a bank's write_address[3] to a normalizer's scan input). Hold
+# therefore goes into the route with 10 ps to spare.
+if {$hold_slack < 10.0} {
+  repair_timing -hold -hold_margin 10
 }
 
 # Upsize the clock leaf buffers whose sinks see slow edges
