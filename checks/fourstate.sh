@@ -33,12 +33,17 @@ for file in $rtl; do
 done
 echo "fourstate: $(echo "$rtl" | wc -w) RTL files from $design, clock gate from $cell_model"
 
+# Read the core half period of the speed grade
+half=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"] / 2)' "$design") \
+  || fail "cannot read the core period of $design"
+echo "fourstate: core clock half period $half ns"
+
 # Compile the bench
 # Icarus notes what it cannot model exactly ("sorry", "warning"): the kit's model has specify paths
 # that it skips, which carry timing only. The notes are counted and kept in the compile log.
 mkdir -p "$work"
 set +e
-iverilog -g2012 -s viu_fourstate_tb -o "$work/fourstate.vvp" \
+iverilog -g2012 -s viu_fourstate_tb -P "viu_fourstate_tb.CORE_HALF_NS=$half" -o "$work/fourstate.vvp" \
   "$bench" $rtl "$sram_model" "$cell_model" > "$work/compile.log" 2>&1
 status=$?
 set -e

@@ -4,7 +4,8 @@
 module viu_fourstate_tb;
 
   // Clocks and reset lengths
-  localparam real CORE_HALF_NS = 0.452;
+  // The script sets the core half period from the design description.
+  parameter real CORE_HALF_NS = 0.452;
   localparam real APB_HALF_NS = 2.5;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 4;
