@@ -4,8 +4,15 @@ Integration notes
 You place four copies of ``viu`` in a column, north to south, so that each copy's south APB pins abut the north
 pins of the copy below. Every forward APB pin on the north edge has its twin on the south edge at the same x, and
 every return pin on the south edge has its twin on the north edge, so the copies connect by abutment with no
-wiring of your own. The figures on this page come from run AE, the release build of release 1.1, and the table in
-Figures of run AE collects them.
+wiring of your own. The figures on this page come from run AI, the release build of release 1.2, and the table in
+Figures of run AI collects them.
+
+Release 1.2 runs ``core_clk`` at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps. Its outline,
+every pin's position and layer, the 280-cycle latency, the throughput of one pixel every two cycles, the port
+budgets, the APB clock and the stack arithmetic below are those of release 1.1, so a chip built for release 1.1
+takes release 1.2 in the same place. What changes for you is the Liberty of the six views, which is written from
+the release 1.2 block, and the clock arrivals and slacks in the tables below. A block closed at 833 ps also meets
+904 ps.
 
 Stack
 -----
@@ -76,8 +83,8 @@ to 150 ps later against its register clock than copy 0 does. Each copy is signed
 keeps the hold of every copy at least that of copy 0. The design plan derives this window in its section APB
 feedthroughs.
 
-The four-copy stack timing of run AE, from flat netlists with the port wires joined at each abutment, meets setup
-and hold at SS and FF. The table in Figures of run AE gives the lag at each copy, the worst request hold and the
+The four-copy stack timing of run AI, from flat netlists with the port wires joined at each abutment, meets setup
+and hold at SS and FF. The table in Figures of run AI gives the lag at each copy, the worst request hold and the
 slack of the bottom copy's read path. That timing clocks the master at copy 0's APB registers and leaves out your
 wiring between copy 0 and the master, which must fit in the read path's slack.
 
@@ -111,7 +118,7 @@ its registers, so you balance ``core_clk`` to the block's insertion delay. The s
 tree to their four ``core_clk`` pins alike. The Liberty views carry the clock tree path of each corner for
 your timer.
 
-.. list-table:: Core clock in run AE
+.. list-table:: Core clock in run AI
    :header-rows: 1
 
    * - Corner
@@ -121,22 +128,22 @@ your timer.
      - Spread from the earliest early arrival
      - Source
    * - SS
-     - 243.8 ps
-     - 308.9 ps
-     - 65.1 ps
-     - 98.9 ps
+     - 226.8 ps
+     - 298.4 ps
+     - 71.6 ps
+     - 104.6 ps
      - Flow corner report at SS, ``check-clock-tree``
    * - TT
-     - 176.5 ps
-     - 226.3 ps
-     - 49.8 ps
-     - 73.8 ps
+     - 163.4 ps
+     - 223.3 ps
+     - 59.9 ps
+     - 83.8 ps
      - Flow corner report at TT, ``check-clock-tree``
    * - FF
-     - 138.1 ps
-     - 180.5 ps
-     - 42.5 ps
-     - 60.9 ps
+     - 129.1 ps
+     - 182.8 ps
+     - 53.7 ps
+     - 73.1 ps
      - Flow corner report at FF, ``check-clock-tree``
    * - Limit
      -
@@ -145,9 +152,10 @@ your timer.
      -
      - Specification
 
-The arrivals are late arrivals at the 4,330 clock pins on ``core_clk``, registers and register files alike, with
-the extracted wires and the derates of the constraints. The latest pin is a register file's ``rclk``. The last
-column takes the earliest pin's early arrival instead of its late one.
+The arrivals are late arrivals at the 4,401 clock pins on ``core_clk``, registers and register files alike, with
+the extracted wires and the derates of the constraints. The earliest pin is a register file's ``rclk``, because the
+register files are clocked ahead of the flops that capture their read data, and the latest is a bank engine's
+register. The last column takes the earliest pin's early arrival instead of its late one.
 
 Resets
 ------
@@ -184,7 +192,7 @@ Power
 The block has one power pin, ``VDD``, and one ground pin, ``VSS``. Each is a set of straps on M9, running north
 to south, and on M8, running east to west over the block's M6 straps.
 
-.. list-table:: Supply pins in the abstract of run AE
+.. list-table:: Supply pins in the abstract of run AI
    :header-rows: 1
 
    * - Pin
@@ -200,14 +208,14 @@ to south, and on M8, running east to west over the block's M6 straps.
 The straps of the two nets alternate, 5.4 um apart on M9 and 2.7 um apart on M8.
 
 M7 belongs to the chip. The block's only M7 shapes are the landing pads of the via stacks that join its M6 straps
-to M8 and M9, and the abstract blocks M7 at those pads alone. The abstract of run AE has 413 pads of 0.63 by 0.26
+to M8 and M9, and the abstract blocks M7 at those pads alone. The abstract of run AI has 413 pads of 0.63 by 0.26
 um. The pads stand in 25 columns under the M9 straps, 5.4 um apart, so your M7 wiring can cross the block between
 the columns.
 
 The block's static drop is analysed with ideal supplies on its M9 pin shapes and with each register file taken
-at 2.0 mW. The specification allows 2% per rail, and run AE gives 0.64% on ``VSS`` and 0.87% on ``VDD``. The drop
+at 2.0 mW. The specification allows 2% per rail, and run AI gives 0.81% on ``VSS`` and 0.88% on ``VDD``. The drop
 of your grid, from the chip's supply to the block's pins, adds to the block's own at every cell. You budget your
-part either as the rest of the 2%, which is 1.36% on ``VSS`` and 1.13% on ``VDD`` for run AE, or within the limit
+part either as the rest of the 2%, which is 1.19% on ``VSS`` and 1.12% on ``VDD`` for run AI, or within the limit
 that your own level sets for its grid. Connect every M9 strap of each copy, because the analysis feeds them all.
 
 Scan
@@ -215,7 +223,7 @@ Scan
 
 Each copy has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. Chains 0 to 6 hold
 core flops and shift on ``core_clk``. Chain 7 holds the APB flops and shifts on ``apb_pclk_in``, so no chain
-crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run AE gives the length of
+crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run AI gives the length of
 each chain and which chains invert. A chain inverts when ``scan_out[k]`` gives the complement of the bit that
 entered ``scan_in[k]``.
 
@@ -294,7 +302,7 @@ combinational arc from ``apb_pclk_in`` to ``apb_pclk_out``, so your timer can fo
 
 ``make check-liberty-agree`` compares every arc of the six views with the same path on the routed block, timed
 with the sign-off extraction of that corner and the constraints of that mode, and requires them to agree within 10 ps or 3%, whichever is larger.
-The table in Figures of run AE gives the largest difference at each corner.
+The table in Figures of run AI gives the largest difference at each corner.
 
 The register file, ``fakeregfile_64x64``, has a typical Liberty view only. The block reads that view at SS and FF
 as well, and at every corner it takes a derate of its own in place of the 5% of every other cell. Its early and
@@ -304,71 +312,71 @@ block's power and static drop, which include the register files' power. No arc o
 ends at a register file, so the views use no register file timing, but the core slack behind them is an
 estimate.
 
-Figures of run AE
+Figures of run AI
 -----------------
 
-The run record Release sign-off, section Release 1.1, describes the run. Figures marked as estimates include the register file.
+The run record Release sign-off, section Release 1.2, describes the run. Figures marked as estimates include the register file.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run AE
+     - Run AI
      - Source
    * - ``apb_pclk_in`` to ``apb_pclk_out`` at SS
      - 150 ps
-     - 43.6 ps
+     - 43.8 ps
      - ``check-clock-tree``
    * - Forward lag of one copy
      - 0 to 50 ps
-     - 17.6 to 44.9 ps at SS, 9.5 to 23.4 ps at FF
+     - 17.5 to 45.2 ps at SS, 9.3 to 22.7 ps at FF
      - ``check-block-targets``
    * - Return chain, ``_in`` to ``_out`` at SS
      - 400 ps
-     - 237.8 ps
+     - 255.1 ps
      - ``check-block-targets``
    * - Stack lag at copies 1, 2 and 3 at SS
      - 0 to 50, 100 and 150 ps
-     - 13.9 to 43.0, 40.8 to 94.9 and 67.6 to 144.5 ps
+     - 14.5 to 42.3, 42.3 to 93.1 and 70.0 to 142.2 ps
      - ``check-stack-timing``
    * - Stack lag at copies 1, 2 and 3 at FF
      - 0 to 50, 100 and 150 ps
-     - 6.2 to 21.2, 17.4 to 49.2 and 28.6 to 77.2 ps
+     - 6.0 to 19.8, 17.4 to 46.9 and 28.6 to 74.4 ps
      - ``check-stack-timing``
    * - Worst request hold in the stack (copy 0)
      - 0
-     - +54.0 ps at SS, +22.2 ps at FF
+     - +45.5 ps at SS, +15.2 ps at FF
      - ``check-stack-timing``
    * - Bottom copy's read path to the master (copy 3)
      - 0
-     - +3,829.1 ps at SS, +4,271.3 ps at FF
+     - +3,813.8 ps at SS, +4,211.8 ps at FF
      - ``check-stack-timing``
-   * - ``core_clk`` setup at SS and hold at FF, estimate
+   * - ``core_clk`` setup at SS and hold at FF at 833 ps, estimate
      - 0
-     - +7.5 ps, +4.3 ps
+     - +9.5 ps, +5.7 ps
      - Sign-off ``slack``
    * - Static drop on ``VSS``, estimate
      - 2%
-     - 0.64% (4.5 mV)
+     - 0.81% (5.7 mV)
      - Sign-off ``ir``
    * - Static drop on ``VDD``, estimate
      - 2%
-     - 0.87% (6.1 mV)
+     - 0.88% (6.2 mV)
      - Sign-off ``ir``
    * - Power on the sustained workload at TT, estimate
      -
-     - 48.1 mW (82.4 mW in release 1.0)
+     - 50.8 mW at 833 ps (48.1 mW in release 1.1 at 904 ps)
      - Sign-off ``power``
    * - Scan chain lengths, chains 0 to 7
      -
-     - 631, 659, 499, 765, 472, 650, 636 and 217 flops
+     - 645, 698, 443, 778, 511, 641, 667 and 217 flops
      - Scan stitching
    * - Inverting scan chains
      -
-     - Chains 0 to 3 and 7
+     - Chains 0, 2, 4, 5, 6 and 7
      - Scan stitching
    * - Liberty against the routed block, largest difference
      - 10 ps or 3%
-     - 4.3 ps at SS, 4.6 ps at TT, 4.9 ps at FF, the same in both modes
+     - 3.8 ps at SS, 4.2 ps at TT, 4.4 ps at FF, the same in both modes
      - ``check-liberty-agree``

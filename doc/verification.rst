@@ -155,8 +155,22 @@ fail on the testbench's own arithmetic. An odd period is therefore simulated at 
 Results
 -------
 
-The RTL of release 1.0 was frozen at commit fe61571, and release 1.1 adds the register file clock gates that the
-plan lists among its changes after the freeze. In the release sign-off run of release 1.1 (run AE), the twelve bench
+Release 1.2 runs the bench at the 833 ps of ``design.json``. In its release sign-off run (run AI), 11 of the 12 runs
+pass on the RTL. ``status_reset`` fails, because the testbench builds that run with APB reset start cycles chosen
+for 904 ps, and at 833 ps its second reset ends after its third is due (see below). The sign-off command counts
+coverage, draws mutants and runs the gate-level bench only when every run passes, so those checks are open as well,
+and the gate-level bench shows the same single failure on both netlists (22 of 24 items pass). The same sign-off
+command run on a copy of the project whose bench list leaves out ``status_reset`` passes the bench, coverage and
+mutants: 28 of 30 mutants caught over all modules and 17 of 20 in control logic. Its survivors are the two held
+and request register mutants of the table below and the two status handshake mutants that only ``status_reset``
+reaches, and one sum bit of a normalizer that can never be 1. The final netlist of run AI is proved equal to the
+synthesized one and matches the RTL, the workload gives 2.0 cycles per output pixel and a latency of 280 cycles,
+the scan shift simulation passes on all eight chains of the final netlist, and the four-state check passes on the
+RTL. The stack simulation passes at 832 and 834 ps and fails, as it should, with ``+commit_select=7``.
+
+The RTL of release 1.0 was frozen at commit fe61571. Release 1.1 adds the register file clock gates and release 1.2
+its retiming, which the plan lists among its changes after the freeze. In the release sign-off run of release 1.1
+(run AE, 904 ps), the twelve bench
 runs pass on the RTL and on the synthesized and final netlists, coverage reaches 100% of lines and 98.4% of
 branches, and the mutant checks catch 30 of 30 over all modules and 19 of 20 in control logic. The one survivor is
 the same mutant as in release 1.0. The final netlist is proved
@@ -172,6 +186,11 @@ Known weaknesses
 
    * - Item
      - Reason
+   * - ``status_reset`` at 833 ps
+     - The testbench builds the run with reset start cycles and ``tuser`` offsets chosen at 904 ps, so it fails
+       at 833 ps whatever the design does, and coverage, mutants and the gate-level bench wait on it. Their
+       figures at 833 ps come from a copy of the project without that run, and the status copy windows at
+       833 ps from a sweep of ``tuser`` offsets that is not in the repository.
    * - Mutant: a bank's readout request register resets to 1
      - No input sequence in functional mode can show it. The wrong request exists only while the core is in reset,
        and it reaches the bank's read valid three cycles after the release, when the readout clock is already gated

@@ -105,3 +105,85 @@ After the route, with extraction, the macro pins at SS arrive at 226.8 to 246.9 
 297.3 ps (mean 279.7 ps), so the register files lead the mean by 33 to 53 ps and the spread of every clock pin is
 70.5 ps. In ``func`` with the scan controls held, no ``core_clk`` endpoint is within 30 ps of failing, against 23 in
 run AF. The ECO stage read setup +35.7 ps and hold +5.4 ps on the routed block.
+
+Its ECO stage rerouted every net, as it does, and the new route moved a hold path of a bank's ``write_address[3]``,
+whose QN drives a normalizer's scan input directly, from +5.4 to -2.1 ps at FF. That register was already RVT, the
+slowest flavour the swaps use, so no swap could mend it, and the sign-off run failed hold in both modes at FF:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.00212 ns (at least 0), view0_bank[3].u_bank/write_address[3]$_DFF_P_/QN to
+     normalize_lane[0].u_normalize/sum[0][40]$_DFF_P_/SI; 7 of 9840 endpoints miss, by 0.004675 ns in all
+
+Its own block target script also found the clock trunk at 89.7% on M5 and M6 against 90%. The route stage had left
+197 um of trunk wire below M5, and the ECO stage's route 326 um, most of it on one readout tree net under the APB
+strip, where the global route blocks M5 between the APB pins (60.6 um on M3 and M4). Every other check passed, with
+``core_clk`` setup at +21.7 ps at SS and 50.83 mW on the workload.
+
+Commit 5cf5d4f gives hold 10 ps of margin before the ECO stage's route, so that the route's shift cannot take a
+path below zero.
+
+Run AH
+------
+
+Run AH made run AG's ECO stage again with that change, from run AG's routed database, and ran every later stage and
+the sign-off. The hold repair added 59 buffers before the route. The new route left setup at -21.3 ps, which nine
+SLVT swaps took to +9.5 ps, and hold at +5.7 ps:
+
+.. code-block:: text
+
+   Routed block: setup 35.7 ps, hold 5.4 ps, 0 slew and 0 capacitance violations
+   Rerouted block: setup -21.3 ps, hold 5.7 ps
+   After 9 flavour swaps: setup 9.5 ps, hold 5.7 ps
+   After 0 hold swaps: setup 9.5 ps, hold 5.7 ps
+
+The clock trunk came out at 91.7% on M5 and M6 (263 um below M5). The sign-off run passed every check but
+``record``, which held release 1.1's figures, and the four items that wait on the locked testbench's
+``status_reset`` run. ``OWN CHECKS PASS``. The worst ``core_clk`` path at SS now starts at a bank engine's
+registered forwarding select, a single-drive scan flop whose QN carries 19 fF, and runs through the depth test into
+the merge register:
+
+.. code-block:: text
+
+   Startpoint: view1_bank[3].u_bank/use_write_data$_DFF_P_
+   Endpoint: view1_bank[3].u_bank/write_data[3]$_DFFE_PP_
+        5   19.0097    0.2451    0.1570    0.4323 ^ view1_bank[3].u_bank/use_write_data$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       29   29.2563    0.1524    0.0669    0.4992 v view1_bank[3].u_bank/_1282_/Y (INVx3_ASAP7_75t_SL)
+       49   43.5903    0.0948    0.0474    0.8720 v view1_bank[3].u_bank/place1467/Y (BUFx5_ASAP7_75t_L)
+                                           0.0095   slack (MET)
+
+Run AI, the release run of release 1.2, built commit 5cf5d4f from a clean checkout with an empty build folder and
+the locked limits beside it. Its stages up to the route equal run AG's and its ECO stage run AH's (see
+``signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AE (release 1.1, 904 ps)
+     - Run AG (833 ps)
+     - Run AH (833 ps)
+   * - core_clk setup at SS, hold at FF (ps)
+     - +7.5, +4.3
+     - +21.7, -2.1
+     - +9.5, +5.7
+   * - Window setup at SS, hold at FF (ps)
+     - +5.13, +1.51
+     - +4.6, +1.3
+     - +4.8, +1.3
+   * - Skew at SS, TT, FF (ps), limit 80
+     - 65.1, 49.8, 42.5
+     - 74.5, 63.1, 57.0
+     - 71.6, 59.9, 53.7
+   * - Clock trunk on M5 and M6, target 90%
+     - 90.5%
+     - 89.7%
+     - 91.7%
+   * - Power on the workload (mW), target 62
+     - 48.05
+     - 50.83
+     - 50.83
+   * - Placed cells, SLVT
+     - 39,874, 23.7%
+     - 38,998, 26.1%
+     - 39,057, 26.1%

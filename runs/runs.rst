@@ -335,6 +335,48 @@ area without the register files.
      - 5,329 without the register files (59.8% with them)
      - 39,874 placed
      - :doc:`signoff`, :doc:`power`
+   * - AF
+     - Release 1.1's RTL synthesized and routed at 833 ps, for the profile; stopped after the route
+     - +24.4 (core_clk, route stage, scan controls free); +17.8 in ``func``
+     - 0
+     - not judged before the ECO stage
+     - 0
+     - 0 router violations
+     - not recorded
+     - 39,741 placed
+     - :doc:`grade833`
+   * - AG
+     - Release 1.2 first build, commit 6389c63 (the four retimed classes and the register files' clock lead), to
+       sign-off: fails hold at FF after the ECO route and the trunk layer target
+     - +21.7 (core_clk); window +4.6 at SS
+     - 0
+     - -2.1 (core_clk, FF)
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,312 without the register files (59.6% with them)
+     - 38,998 placed
+     - :doc:`grade833`
+   * - AH
+     - Run AG's route with the ECO stage of commit 5cf5d4f (10 ps of hold margin before the ECO route), to
+       sign-off: every check passes but the record and the four items that wait on ``status_reset``
+     - +9.5 (core_clk); window +4.8 at SS
+     - 0
+     - +5.7 (core_clk, FF); window +1.3 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,317 without the register files (59.7% with them)
+     - 39,057 placed
+     - :doc:`grade833`
+   * - AI
+     - Release 1.2: clean build of 5cf5d4f, ``make signoff``, then ``--record`` and the release bars
+     - see :doc:`signoff`
+     - 0
+     - see :doc:`signoff`
+     - 0
+     - see :doc:`signoff`
+     - see :doc:`signoff`
+     - see :doc:`signoff`
+     - :doc:`signoff`, :doc:`grade833`, :doc:`power`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

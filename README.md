@@ -1,67 +1,95 @@
 # Glaslyn-VIU
 
 Glaslyn-VIU is the view interpolation unit of an eight-camera stereo panorama chip, hardened as one ASAP7 hard
-macro, `viu`, at 904 ps (1.106 GHz). Each copy takes two rectified views on its west edge, splats every source
-pixel into two columns of a per-view accumulation window held in eight 64x64 two-port register files, and sends
-normalized and blended pixels out on its east edge, one every two cycles. An APB slave on its own clock holds the
-configuration. The chip stacks four copies north to south.
+macro, `viu`. Release 1.2 clocks it at 833 ps (1.2 GHz), a faster speed grade than the specification's 904 ps
+(1.106 GHz), in release 1.1's outline and with its pins and 280-cycle latency. Each copy takes two rectified views on
+its west edge, splats every source pixel into two columns of a per-view accumulation window held in eight 64x64
+two-port register files, and sends normalized and blended pixels out on its east edge, one every two cycles. An APB
+slave on its own clock holds the configuration. The chip stacks four copies north to south.
 
 <img src="runs/final/layout.png" width="420" alt="Routed block">
 
-Release 1.1 is the code of commit 5c9a7c0, with run AE's figures recorded in the commit after it. It gates the clock
-of each register file port with that port's read or write enable, which takes the power on the sign-off workload
-from 82.4 mW to 48.1 mW at the same clock, outline, modes, port budgets and targets. `make signoff` on a clean
-checkout of commit 98f5660, with an empty build folder and the locked limits beside it (run AE), rebuilt the block
-from synthesis to GDS and the hand-off views. The sign-off command passed every check but `record`, which still held
-release 1.0's figures (power 48.05 mW against 82.44 mW), and every one of the project's own scripts passed. A
-`--record` run then wrote run AE's figures to `runs/signoff.csv`, and `signoff run signoff/viu.toml --release` on
-the same build gave SIGNOFF PASS with 30 checks passed. Commit 5c9a7c0 only adds the ECO stage's swap list to the
-inputs of the window stage, which a clean build runs anyway. [runs/signoff.rst](runs/signoff.rst) records the runs,
-and [runs/power.rst](runs/power.rst) the power breakdown behind the change. Nothing is open in `signoff/pending`.
+Release 1.2 is the code of commit 5cf5d4f. The core period is set once, as the core clock's `period_ns` in
+`design.json` (0.833), and the constraints of both modes, synthesis, the flow, the views and the bench read it.
+`make signoff` on a clean checkout of 5cf5d4f, with an empty build folder and the locked limits beside it (run AI),
+rebuilt the block from synthesis to GDS and the hand-off views. Every timing, layout, power, drop, DRC and LVS check
+of the sign-off command passed at 833 ps, and so did every one of the project's own scripts. **Release 1.2 is not
+signed off**, because one run of the locked testbench cannot pass at 833 ps:
 
-Release 1.0 is commit 2b90624 (run AA). To rebuild it, check out that commit in a working tree of its own with an
-empty build folder and run `make signoff` there. Every stage then reruns from that commit's files.
+- `status_reset` is built by the testbench itself with APB reset start cycles chosen for a 904 ps clock. At 833 ps
+  its second reset ends after its third is due, so the APB domain stays in reset to the end of the run and seven
+  reads never complete. No design can pass it at 833 ps.
+- The sign-off command draws mutants, counts coverage and runs the gate-level bench only when every run passes, so
+  those three checks are open too. Run on a copy of the project without `status_reset`, the bench passes the other
+  11 runs, coverage passes and the mutants meet both bars (28 of 30 and 17 of 20); see
+  [doc/verification.rst](doc/verification.rst).
+
+`signoff/pending` lists these four items. The sign-off verdict of run AI is therefore SIGNOFF OPEN, and
+`signoff run --release` fails on them. [runs/grade833.rst](runs/grade833.rst) records how the block was closed at
+833 ps, and [runs/signoff.rst](runs/signoff.rst) the sign-off runs.
+
+To build an earlier release, check out its commit in a working tree of its own with an empty build folder and run
+`make signoff` there: release 1.1 is commit 5c9a7c0 (run AE, 904 ps, SIGNOFF PASS) and release 1.0 is commit
+2b90624 (run AA, 904 ps, SIGNOFF PASS).
 
 ## Targets and results
 
-Every figure comes from run AE on commit 98f5660.
+Release 1.2's figures come from run AI on commit 5cf5d4f, and release 1.1's from run AE on commit 98f5660. Slacks
+are the sign-off command's, in `func` with OCV and the specification's uncertainty.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock | 904 ps, setup at SS, hold at FF | core_clk setup +7.5 ps at SS, hold +4.3 ps at FF | sign-off `slack` |
-| APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` | worst slack +5.1 ps setup at SS, +1.5 ps hold at FF; lag 17.6 to 44.9 ps at SS, 9.5 to 23.4 ps at FF | sign-off `slack`, own block target script |
-| Four stacked copies (APB) | one 5 ns cycle, request lag 0 to 50 ps a copy | lag at copy 3 67.6 to 144.5 ps at SS and 28.6 to 77.2 ps at FF (limit 150); request hold at least +54.0 ps at SS, +22.2 ps at FF; bottom copy's read path 3,829.1 ps of slack | own stack script |
-| Broadcast COMMIT | every copy on the same frame outside the 2 us before a frame start | every write outside the interval loaded in all four copies on one frame | stack simulation |
-| Clock feedthrough | at most 150 ps at SS | 43.6 ps | own clock tree script |
-| Return chain | 400 ps pin to pin at SS | 237.8 ps | own block target script |
-| Throughput | 1 pixel every 2 cycles | 2.0 cycles per pixel | bench `workload` |
-| Latency | at most 288 cycles, fixed | 280 cycles for every pixel | bench `workload` and every run |
-| Power on the workload at TT | at most 62 mW, 25% below release 1.0 | 48.1 mW (82.4 mW in release 1.0), 30.5 mW of it in the register files | sign-off `power`, power breakdown |
-| Insertion delay, skew | 350 ps, 80 ps | SS 243.8 to 308.9 ps, skew 65.1 ps; TT 176.5 to 226.3 ps, skew 49.8 ps; FF 138.1 to 180.5 ps, skew 42.5 ps | own clock tree script |
-| Clock pin slew at TT | 60 ps | 41.1 ps | sign-off `clocks` |
-| Outline | 3:2 at 54% | 138.672 x 92.448 um (12,820 um2), as in release 1.0; 53.6% at the floorplan, 59.8% routed with the register files | floorplan, sign-off `placement` |
-| Cells | about 50,000 planned | 36,056 synthesized, 39,874 placed and routed | sign-off `size`, `placement` |
-| SLVT | at most 32% of cells | 23.7% | own block target script |
-| Slew | 320 ps at every pin | worst 287.1 ps at SS; worst scan net 247.1 ps at SS | sign-off `electrical`, flow corner report |
-| Pin edges, twins, layers | as specified | 330 signal pins, 87 north and south pairs, no fault; signals on M2 to M6 | own block target script, sign-off `routing` |
-| Clock trunk | LVT on M5 and M6 | 90.5% of the trunk's wire on M5 and M6 (at least 90%) | own block target script |
-| Static IR drop | 2% per rail, 2.0 mW per register file | 0.64% (4.5 mV) on VSS, 0.87% (6.1 mV) on VDD | sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations in the sampled windows, 0 router violations, LVS pass | sign-off `drc`, `routing`, `lvs` |
-| Liberty against extracted timing | 10 ps or 3% | every arc of both modes within 4.9 ps at SS, TT and FF | own Liberty script |
+| Target | Specification | Release 1.1 (run AE) | Release 1.2 (run AI) | Source |
+|---|---|---|---|---|
+| Core period | 904 ps | 904 ps | 833 ps | `design.json`, sign-off `sdc` |
+| core_clk setup | at least 0 at SS | +7.5 ps SS | +9.5 ps SS, +181.2 ps TT, +240.7 ps FF | sign-off `slack` |
+| core_clk hold | at least 0 at FF | +4.3 ps FF | +5.7 ps FF, +10.3 ps TT, +12.9 ps SS | sign-off `slack` |
+| Shift mode | setup and hold at 10 ns | met | setup +5,648 ps SS, hold +5.7 ps FF | sign-off `slack` |
+| APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` | +5.1 ps setup SS, +1.5 ps hold FF | +4.8 ps setup SS, +1.3 ps hold FF; lag 17.5 to 45.2 ps SS, 9.3 to 22.7 ps FF | sign-off `slack`, own block target script |
+| Four stacked copies (APB) | request lag 0 to 50 ps a copy | copy 3 lag 67.6 to 144.5 ps SS | copy 3 lag 70.0 to 142.2 ps SS, 28.6 to 74.4 ps FF (limit 150); request hold at least +45.5 ps SS, +15.2 ps FF | own stack script |
+| Return chain | 400 ps at SS | 237.8 ps | 255.1 ps | own block target script |
+| Clock feedthrough | 150 ps at SS | 43.6 ps | 43.8 ps | own clock tree script |
+| Throughput, latency | 1 pixel every 2 cycles, at most 288 cycles | 2.0, 280 | 2.0, 280 | bench `workload` |
+| Power on the workload at TT | at most 62 mW | 48.05 mW | 50.83 mW (estimate before the run 50.6 mW) | sign-off `power`, power breakdown |
+| Insertion and skew, SS | 350 ps, 80 ps | 243.8 to 308.9 ps, 65.1 ps | 226.8 to 298.4 ps, 71.6 ps | own clock tree script |
+| Insertion and skew, TT | 350 ps, 80 ps | 176.5 to 226.3 ps, 49.8 ps | 163.4 to 223.3 ps, 59.9 ps | own clock tree script |
+| Insertion and skew, FF | 350 ps, 80 ps | 138.1 to 180.5 ps, 42.5 ps | 129.1 to 182.8 ps, 53.7 ps | own clock tree script |
+| Clock pin slew at TT | 60 ps | 41.1 ps | 31.5 ps | sign-off `clocks` |
+| Clock trunk | LVT on M5 and M6 | 90.5% on M5 and M6 | 91.7% on M5 and M6 (at least 90%) | own block target script |
+| Outline | 3:2 at 54% | 138.672 x 92.448 um | 138.672 x 92.448 um; 59.7% routed with the register files | sign-off `placement` |
+| Cells | about 50,000 planned | 36,056 synthesized, 39,874 placed | 36,865 synthesized, 39,057 placed | sign-off `size`, `placement` |
+| SLVT | at most 32% of cells | 23.7% | 26.1% | own block target script |
+| Slew | 320 ps at every pin | 287.1 ps | 314.7 ps at FF, 293.5 ps at SS; worst scan net 257.9 ps at SS | sign-off `electrical`, flow corner report |
+| Static IR drop | 2% per rail, 2.0 mW per register file | 0.64% VSS, 0.87% VDD | 0.81% VSS, 0.88% VDD | sign-off `ir` |
+| DRC, LVS | clean | clean | 0 DRC violations in the sampled windows, 0 router violations, LVS pass | sign-off `drc`, `routing`, `lvs` |
+| Liberty against extracted timing | 10 ps or 3% | within 4.9 ps | every arc of both modes within 4.4 ps at SS, TT and FF | own Liberty script |
+| Pins, layers | as specified | 330 pins, no fault | 330 pins and 87 north and south pairs as in release 1.1, no fault; signals on M2 to M6 | own block target script |
+
+Power by class at TT on the workload, in mW (release 1.1, release 1.2): register files from Liberty 14.47, 15.54;
+register files as fixed in the limits 16.00, 16.00; registers 6.83, 7.50; clock tree 5.35, 5.90; clock gates 0.11,
+0.13; combinational logic 5.30, 5.77. The worst `core_clk` path of run AI at SS runs from a bank engine's
+registered forwarding select (a single-drive scan flop with 19 fF of load) through the depth test into the merge
+register, at +9.5 ps after the ECO stage's swaps. Register file reads into the merge had about +58 ps in run AG,
+against -17.4 ps for release 1.1 read at 833 ps. [runs/grade833.rst](runs/grade833.rst) gives the profile by class.
 
 The register file has a typical-only Liberty view, so every timing, power and drop figure that includes it is an
 estimate, derated by 10%. Every run is listed in [runs/runs.rst](runs/runs.rst).
 
 ## Open items and limits
 
+- Release 1.2 is not signed off: `status_reset` of the locked testbench cannot pass at 833 ps, and coverage, mutants
+  and the gate-level bench wait on it (above, and `signoff/pending`).
+- The locked stack testbench makes its clock from two equal 1 ps half periods, so it cannot run at 833 ps. The
+  stack simulation runs it at 832 and 834 ps, on either side.
 - The DRC deck runs on 36 of the die's 140 windows, as the sign-off command samples them. The other windows were
   not checked.
-- One mutant survives in control logic (19 of 20 caught, bar 14). The verification notes give the reason.
+- Mutants that no input can show survive: a bank's held register with its output inverted and a readout request
+  register reset to 1. The verification notes give the reasons.
 - A stuck-at fault on the enable pin of a register file's clock gate cannot be caught by scan, because
   `test_mode` holds the gates open in test. No bench run can show a gate that opens more often than asked, which
   only the power run sees.
-- The macro pins are the latest clock pins of the block, about one gate delay after their leaf (skew 65.1 ps at
-  SS against 41.7 ps in release 1.0, limit 80).
+- The worst pin slew is 314.7 ps at FF against 320 ps, on a bank engine's forwarding select of 66 loads driven by
+  one buffer.
+- The register files lead the mean flop arrival by 33 to 53 ps at SS, more than the 30 ps aimed at, because each
+  gate that joins a tree net slows it for the gates measured before it. The skew at SS is 71.6 ps of 80.
 - Clock gates on the bank engines' registers were tried (run AC) and dropped, because the tree builder did not
   balance their branches. They would save about 3 mW more.
 - The four-copy stack is timed from flat netlists of the final block, not from the Liberty views.
@@ -91,12 +119,13 @@ sign-off command of this machine, which judges the design against the specificat
 | `make signoff` | Everything, then the sign-off command, the project's own scripts and the power breakdown |
 | `make own-checks` | The project's own sign-off scripts on the final build |
 | `make power-breakdown` | The workload power by register file port, unit, class and clock gate, from the sign-off power run |
+| `make slack-profile` | The failing or near-failing `core_clk` endpoints of a database by unit and cause (`PROFILE_DB`, `PROFILE_SPEF`, `PROFILE_MARGIN`) |
 | `make cases` | Regenerate the bench cases from the reference model |
 
 ## Notes on the flow
 
-- The RTL of release 1.0 was frozen at commit fe61571. Release 1.1 changes it only by the register file clock
-  gates, which the plan lists among its changes after the freeze. The specification, reference model, testbench
+- The RTL of release 1.0 was frozen at commit fe61571. Release 1.1 adds the register file clock gates, and release
+  1.2 retimes four path classes within their stages, as the plan lists among its changes after the freeze. The specification, reference model, testbench
   (12 runs), constraints of both modes, the flow to GDS and the hand-off views are complete.
 - The outline is fixed at release 1.0's, so the footprint and pin positions do not move between releases.
 - Each scan chain starts and ends beside its ports on the east edge. The stitching stage splits every
@@ -116,7 +145,7 @@ sign-off command of this machine, which judges the design against the specificat
   clock's feedthrough driver in a session of its own.
 - The flow is deterministic at 8 threads. A build in a separate working tree from the stitching stage (run Z)
   and the clean build of run AA gave the same global routes and the same sign-off figures, and so did run AD's
-  rebuild from the ECO stage and the clean build of run AE.
+  rebuild from the ECO stage and the clean build of run AE, and runs AG and AH and the clean build of run AI.
 
 ## Layout of the repository
 
@@ -129,7 +158,7 @@ sign-off command of this machine, which judges the design against the specificat
 | `tests/cases/` | Bench cases written by the generator |
 | `constraints/` | SDC by mode |
 | `flow/` | Synthesis settings and the flow's Tcl stages |
-| `scripts/` | Floorplan and scan check, power breakdown |
+| `scripts/` | Floorplan and scan check, power breakdown, slack profile |
 | `checks/` | The project's own sign-off scripts |
 | `signoff/` | Sign-off configuration and the specification's limits |
 | `doc/` | Plan, interface, pin order, review table, verification, integration |
