@@ -88,8 +88,15 @@ Each class got its fix at its cause, in the stage that the path report names:
      - Hang each register file gate on the tree net that puts its macro pin 30 ps before the mean flop arrival
      - 78 ps late to 30 ps early at SS, about 100 ps on the read path
    * - Splat and normalizer arithmetic and cell size classes
-     - Synthesis at 833 ps and the flow's repair
-     - Run AF shows them repaired without RTL changes
+     - ABC maps for 833 ps, the period it reads from ``design.json``, and the placement and tree stages repair and
+       size the cells on the failing paths at that period
+     - Run AF shows them repaired without RTL changes. They failed by up to 28.8 ps on release 1.1's netlist read
+       at 833 ps, had +13.4 ps (the splat's step products) and +29.0 ps (the normalizer) on run AF's tree before
+       its repair, and none came within 30 ps of failing in ``func`` after run AF's route
+   * - Distance (one bank engine endpoint in run AF)
+     - None. The floorplan already puts each bank engine in the channel at its macro's pins, and the crossbar's
+       registered selects now leave the band in a register
+     - The one endpoint had +57.7 ps
 
 Run AG
 ------
