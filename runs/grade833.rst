@@ -160,8 +160,8 @@ the merge register:
                                            0.0095   slack (MET)
 
 Run AI, the release run of release 1.2, built commit 5cf5d4f from a clean checkout with an empty build folder and
-the locked limits beside it. Its stages up to the route equal run AG's and its ECO stage run AH's (see
-``signoff.rst``).
+the locked limits beside it. Its stages up to the route equal run AG's, and its ECO stage, final netlist and every
+sign-off figure equal run AH's (see ``signoff.rst``).
 
 .. list-table::
    :header-rows: 1

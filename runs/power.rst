@@ -151,3 +151,41 @@ that the limits add, and 2.20 mW is leakage (1.17 mW of the table and the regist
 switching and internal power that follows the clock. At 904 / 833 = 1.085 times the edges it becomes 32.39 mW, and
 the estimate before the first run at 833 ps was 50.6 mW, with a few tenths more for the registers that the retiming
 adds and the cells that timing repair adds at the faster clock. The target is 62 mW.
+
+Release 1.2
+-----------
+
+The sign-off power run of release 1.2 (run AI) gives 50.83 mW at 833 ps, against the estimate of 50.6 mW and the
+target of 62 mW, and ``runs/power/breakdown_AI.txt`` holds its breakdown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 at 904 ps (mW)
+     - Release 1.2 at 833 ps (mW)
+   * - Register files, Liberty
+     - 14.47
+     - 15.54
+   * - Register files, fixed in the limits
+     - 16.00
+     - 16.00
+   * - Registers
+     - 6.83
+     - 7.50
+   * - Clock tree
+     - 5.35
+     - 5.90
+   * - Clock gates
+     - 0.11
+     - 0.13
+   * - Combinational logic
+     - 5.30
+     - 5.77
+   * - Total
+     - 48.05
+     - 50.83
+
+Every group that follows the clock grew by 7 to 10%, near the 8.5% of the clock rate. The registers grew by 9.8%,
+partly because the retiming added 71 registers, and the clock tree by 10.3%, which the breakdown does not split
+further.

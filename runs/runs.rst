@@ -368,14 +368,16 @@ area without the register files.
      - 39,057 placed
      - :doc:`grade833`
    * - AI
-     - Release 1.2: clean build of 5cf5d4f, ``make signoff``, then ``--record`` and the release bars
-     - see :doc:`signoff`
+     - Release 1.2: clean build of 5cf5d4f, ``make signoff`` (fails the record against release 1.1's figures, and
+       four items wait on ``status_reset``), the release bars (fail on those items), then ``--record``: SIGNOFF
+       OPEN. Equals run AH from the ECO stage on
+     - +9.5 (core_clk); window +4.8 at SS
      - 0
-     - see :doc:`signoff`
+     - +5.7 (core_clk, FF); window +1.3 at FF
      - 0
-     - see :doc:`signoff`
-     - see :doc:`signoff`
-     - see :doc:`signoff`
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,317 without the register files (59.7% with them)
+     - 39,057 placed
      - :doc:`signoff`, :doc:`grade833`, :doc:`power`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.

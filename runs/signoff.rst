@@ -1,8 +1,90 @@
 Release sign-off
 ================
 
-Each release is signed off by ``make signoff`` on a clean checkout of its commit, with an empty build folder and
-the locked limits beside it, so that the lock check applies.
+Each release is built by ``make signoff`` on a clean checkout of its commit, with an empty build folder and
+the locked limits beside it, so that the lock check applies. Releases 1.0 and 1.1 are signed off. Release 1.2 is
+not, because one run of the locked testbench cannot pass at its 833 ps clock.
+
+Release 1.2 (run AI)
+--------------------
+
+Run AI built commit 5cf5d4f from a clean checkout, with an empty build folder and the locked limits beside it. It
+rebuilt the block from synthesis to GDS and the hand-off views at 833 ps, ran the sign-off command and then the
+project's own scripts and the power breakdown. It started at 08:51:22 and ended at 10:38:17 on one machine at 8
+threads, 1 hour 47 minutes in all, while other builds shared the machine. Its stages up to the route equal run AG's,
+and its ECO stage and every figure after it equal run AH's, with the same final netlist. Every timing, layout,
+power, drop, DRC and LVS check passed, and every own script passed (``OWN CHECKS PASS``):
+
+.. code-block:: text
+
+   OPEN  coverage     1 of 2 items passed
+   OPEN  bench        15 of 16 items passed
+           fail run/test=status_reset: BENCH FAIL, after: cycle 227: status check 1, tuser in cycle 251, 24 cycles
+           after the release, frame count 1 expected
+   OPEN  mutants      0 of 1 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  gatesim      22 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  record       13 of 17 items passed
+           fail max_delays_ns: 1.033, recorded as 1.104 (within 0.0221)
+           fail period_ns: 0.833, recorded as 0.904 (within 0.0181)
+           fail power_mw: 50.829, recorded as 48.05 (within 0.961)
+           fail synth_cells: 36865, recorded as 36056 (within 721)
+   SIGNOFF FAIL viu (not signed off): 25 passed; failed: record; open: bench, coverage, mutants, gatesim
+
+The four open items are the rows of ``signoff/pending``. The locked testbench builds its ``status_reset`` run
+with APB reset start cycles chosen for 904 ps, and at 833 ps its second reset ends after its third is due, so the
+APB domain stays in reset to the end of the run. Coverage, mutants and the gate-level bench need every run to pass.
+``signoff run signoff/viu.toml --release`` on the same build then failed, as it must with items open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL viu (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, record
+
+The period, the power and the cells that the grade changes failed the record against release 1.1's figures, so a
+run with ``--record`` wrote run AI's figures to ``runs/signoff.csv``. That run's verdict was:
+
+.. code-block:: text
+
+   figures: bench_latency_cycles=280 bench_cycles_per_pixel=2 synth_cells=36865 die_area_um2=12820
+            core_area_um2=12189 cell_area_um2=5316.7 wire_length_um=1.8034e+05 power_mw=50.829 period_ns=0.833
+            setup_slack_ns=0.004778 hold_slack_ns=0.001317
+   SIGNOFF OPEN viu (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+On a copy of the project whose bench list leaves out ``status_reset`` and whose pending list is empty, the sign-off
+command passed the bench (11 runs), coverage and mutants (28 of 30 and 17 of 20 caught), and the gate-level bench
+on run AH's netlists (22 of 22), which equal run AI's final netlist.
+
+Figures of run AI: 39,057 placed cells, 26.1% SLVT, 59.7% utilization with the register files, 0 router violations,
+0 DRC violations in the 36 of 140 windows that the deck sampled, static drop 0.81% (5.7 mV) on VSS and 0.88%
+(6.2 mV) on VDD, 50.83 mW on the workload at 833 ps. ``core_clk`` setup is +9.5 ps at SS and hold +5.7 ps at FF. The
+window's +4.8 ps at SS and +1.3 ps at FF are the worst slacks of the run. The worst slew of any pin is 314.7 ps at FF
+(293.5 ps at SS), and the worst scan net 257.9 ps at SS. The register file has a typical view only, so every
+figure that includes it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result of run AI
+   * - Four-state reset check (Icarus)
+     - Pass, with the check's own clock at 904 ps. From commit 80158e4 the check takes the period of
+       ``design.json``, and it passes at 833 ps in CI
+   * - Scan shift through every chain of the final netlist
+     - Pass, chains of 645, 698, 443, 778, 511, 641, 667 and 217 flops
+   * - Clock tree at every corner and mode
+     - Pass: insertion 298.4, 223.3 and 182.8 ps, skew 71.6, 59.9 and 53.7 ps at SS, TT and FF; clock
+       feedthrough 43.8 ps
+   * - Block targets
+     - Pass: return chain 255.1 ps, forward lag 17.5 to 45.2 ps at SS, trunk 91.7% on M5 and M6, SLVT 26.1%
+   * - Four-copy stack at SS and FF
+     - Pass: lag at copy 3 70.0 to 142.2 ps at SS and 28.6 to 74.4 ps at FF
+   * - Liberty against the routed block, both modes
+     - Pass, within 3.8, 4.2 and 4.4 ps at SS, TT and FF
 
 Release 1.1 (run AE)
 --------------------
