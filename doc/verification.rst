@@ -161,7 +161,8 @@ for 904 ps, and at 833 ps its second reset ends after its third is due (see belo
 coverage, draws mutants and runs the gate-level bench only when every run passes, so those checks are open as well,
 and the gate-level bench shows the same single failure on both netlists (22 of 24 items pass). The same sign-off
 command run on a copy of the project whose bench list leaves out ``status_reset`` passes the bench, coverage and
-mutants: 28 of 30 mutants caught over all modules and 17 of 20 in control logic. Its survivors are the two held
+mutants: 28 of 30 mutants caught over all modules and 17 of 20 in control logic. On the netlists of run AH, whose
+final netlist equals run AI's, the same copy passes the gate-level bench, 22 of 22 items. Its survivors are the two held
 and request register mutants of the table below and the two status handshake mutants that only ``status_reset``
 reaches, and one sum bit of a normalizer that can never be 1. The final netlist of run AI is proved equal to the
 synthesized one and matches the RTL, the workload gives 2.0 cycles per output pixel and a latency of 280 cycles,

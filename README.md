@@ -21,7 +21,8 @@ signed off**, because one run of the locked testbench cannot pass at 833 ps:
   reads never complete. No design can pass it at 833 ps.
 - The sign-off command draws mutants, counts coverage and runs the gate-level bench only when every run passes, so
   those three checks are open too. Run on a copy of the project without `status_reset`, the bench passes the other
-  11 runs, coverage passes and the mutants meet both bars (28 of 30 and 17 of 20); see
+  11 runs, coverage passes, the mutants meet both bars (28 of 30 and 17 of 20) and the gate-level bench passes
+  on both netlists; see
   [doc/verification.rst](doc/verification.rst).
 
 `signoff/pending` lists these four items. The sign-off verdict of run AI is therefore SIGNOFF OPEN, and
