@@ -42,69 +42,46 @@ printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output 
   '  viu_icg_model gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));' 'endmodule' > "$work/gate_cell.v"
 
 # Read the core period of the speed grade
-core_period=$(python3 -c \
-  'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' "$design") \
+core_period=$(python3 -c '
+import json, sys
+period = 1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]
+if abs(period - round(period)) > 1e-6:
+    sys.exit(f"{period} ps is not a whole number of picoseconds")
+print(round(period))' "$design") \
   || fail "cannot read the core period of $design"
 
-# Choose the periods to simulate
-# The bench makes its clock from two equal half periods at a resolution of 1 ps, so an odd period would run 1 ps
-# long while the bench places its writes and frame starts with the period it was given. Within a run that error
-# grows past the 22 ns by which the writes at the synchronizer lead their frame start. An odd period is therefore
-# simulated at the even periods on either side of it.
-if [ $((core_period % 2)) -eq 0 ]; then
-  periods=$core_period
-else
-  periods="$((core_period - 1)) $((core_period + 1))"
-  echo "stack_commit: the bench cannot make $core_period ps, so it runs at $periods ps"
-fi
+# Build the bench at that period
+# Icarus Verilog needs about 14 s of wall time for each microsecond of four copies with running streams, about
+# 27 minutes for the 116 us of this run, so the bench is built with Verilator. Its warnings are kept in the build
+# log and named here.
+echo "stack_commit: building with Verilator at $core_period ps"
+start=$(date +%s)
+rm -rf "$work/obj"
+# shellcheck disable=SC2086
+timeout "$build_limit" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module viu_stack_tb -GCORE_PERIOD_PS="$core_period" -Mdir "$work/obj" -o Vviu_stack_tb \
+  "$bench" $rtl "$sram_model" "$gate_model" "$work/gate_cell.v" > "$work/build.log" 2>&1 \
+  && status=0 || status=$?
+[ "$status" -eq 0 ] || { grep -A4 '%Error' "$work/build.log" | head -40; fail "Verilator stopped with status $status"; }
+[ -x "$work/obj/Vviu_stack_tb" ] || fail "Verilator wrote no simulation"
+echo "stack_commit: built in $(( $(date +%s) - start )) s"
+grep -oE '^%Warning-[A-Z]+: [^:]+' "$work/build.log" | sort | uniq -c | sed 's/^ */stack_commit: warning /' || true
 
-# Check the line of the bench that carries the period
-# The locked bench fixes CORE_PERIOD_PS in a localparam that nothing can override, so each simulation is built from
-# a copy in the work folder that differs from the locked bench in that one line only.
-period_line='^  localparam longint CORE_PERIOD_PS = [0-9]+;$'
-found=$(grep -cE "$period_line" "$bench" || true)
-[ "$found" -eq 1 ] || fail "$bench sets CORE_PERIOD_PS in $found lines of the expected form, not exactly one"
-
-for period in $periods; do
-  # Copy the bench with this period
-  bench_copy=$work/viu_stack_tb_$period.sv
-  sed -E "s/$period_line/  localparam longint CORE_PERIOD_PS = $period;/" "$bench" > "$bench_copy"
-  changed=$(diff "$bench" "$bench_copy" | grep -c '^>' || true)
-  [ "$changed" -le 1 ] || fail "the bench copy differs from $bench in $changed lines"
-  echo "stack_commit: bench copy $bench_copy with CORE_PERIOD_PS = $period, the only line in which it differs" \
-    "from the locked $bench"
-
-  # Build the bench
-  # Icarus Verilog needs about 14 s of wall time for each microsecond of four copies with running streams, about
-  # 27 minutes for the 116 us of this run, so the bench is built with Verilator. Its warnings are kept in the build
-  # log and named here.
-  echo "stack_commit: building with Verilator at $period ps"
-  start=$(date +%s)
-  rm -rf "$work/obj_$period"
-  # shellcheck disable=SC2086
-  timeout "$build_limit" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 0 \
-    --top-module viu_stack_tb -Mdir "$work/obj_$period" -o Vviu_stack_tb \
-    "$bench_copy" $rtl "$sram_model" "$gate_model" "$work/gate_cell.v" > "$work/build_$period.log" 2>&1 \
-    && status=0 || status=$?
-  [ "$status" -eq 0 ] || { grep -A4 '%Error' "$work/build_$period.log" | head -40; fail "Verilator stopped with status $status"; }
-  [ -x "$work/obj_$period/Vviu_stack_tb" ] || fail "Verilator wrote no simulation"
-  echo "stack_commit: built in $(( $(date +%s) - start )) s"
-  grep -oE '^%Warning-[A-Z]+: [^:]+' "$work/build_$period.log" | sort | uniq -c | sed 's/^ */stack_commit: warning /' || true
-
-  # Run it, showing its progress as it goes
-  # The plusargs are for what-if and negative runs only. The default run takes the hop delays at the upper ends of
-  # the budget and writes every COMMIT with all four select bits.
-  echo "stack_commit: running at $period ps with a limit of $run_limit s${plusargs:+, plusargs $plusargs}"
-  start=$(date +%s)
-  set +e
-  # shellcheck disable=SC2086
-  timeout "$run_limit" "$work/obj_$period/Vviu_stack_tb" $plusargs 2>&1 | tee "$work/run_$period.log"
-  status=${PIPESTATUS[0]}
-  set -e
-  echo "stack_commit: simulation took $(( $(date +%s) - start )) s"
-  [ "$status" -ne 124 ] || fail "the simulation at $period ps did not end within $run_limit s"
-  [ "$status" -eq 0 ] || fail "the simulation at $period ps stopped with status $status"
-  grep -q -E '^(ERROR|FAIL)' "$work/run_$period.log" && fail "the simulation at $period ps reported a failure"
-  grep -q '^STACK COMMIT PASS$' "$work/run_$period.log" || fail "the simulation at $period ps gave no pass"
-done
+# Run it, showing its progress as it goes
+# The plusargs are for what-if and negative runs only. The default run takes the hop delays at the upper ends of
+# the budget and writes every COMMIT with all four select bits.
+echo "stack_commit: running at $core_period ps with a limit of $run_limit s${plusargs:+, plusargs $plusargs}"
+start=$(date +%s)
+set +e
+# shellcheck disable=SC2086
+timeout "$run_limit" "$work/obj/Vviu_stack_tb" $plusargs 2>&1 | tee "$work/run.log"
+status=${PIPESTATUS[0]}
+set -e
+echo "stack_commit: simulation took $(( $(date +%s) - start )) s"
+[ "$status" -ne 124 ] || fail "the simulation at $core_period ps did not end within $run_limit s"
+[ "$status" -eq 0 ] || fail "the simulation at $core_period ps stopped with status $status"
+grep -q -E '^(ERROR|FAIL)' "$work/run.log" && fail "the simulation at $core_period ps reported a failure"
+grep -q "^viu_stack_tb: core clock $core_period ps," "$work/run.log" \
+  || fail "the bench did not report a core clock of $core_period ps"
+grep -q '^STACK COMMIT PASS$' "$work/run.log" || fail "the simulation at $core_period ps gave no pass"
 echo "STACK COMMIT PASS"
