@@ -56,8 +56,11 @@ proc feedthrough_dont_touch {flag} {
 feedthrough_dont_touch 1
 
 # Repair on the extracted wires
+# Slew is repaired 15% inside its limit at both corners, so that it stays 10% inside at sign-off. The sign-off
+# extraction read 10.7 ps more than this stage on the block's worst net (run AI, FF: 304.0 ps here, 314.7 ps at
+# sign-off). That net reached its worst slew at FF, where the input pins load it 26% more than at SS.
+repair_design -slew_margin 15
 if {$setup_slack < 0 || $slew_violations > 0 || $capacitance_violations > 0} {
-  repair_design
   repair_timing -setup -setup_margin 5
 }
 
