@@ -298,8 +298,8 @@ An APB reset is the exception. The first frame start while ``apb_presetn_in`` is
 falls, has its copy sent after the reset, and that copy reaches the registers within four APB cycles after
 ``apb_presetn_in`` rises. Later frame starts in the same reset make no copy, except that a core reset drops the
 waiting copy and lets the next frame start take its place. While the waiting copy is being sent, a frame start up to
-26 cycles after the rise makes no copy either, and the copies then lag the core by two frames until the next frame
-start. A frame start 37 or more cycles after the rise always makes its copy, and one 27 to 36 cycles after it may or
+29 cycles after the rise makes no copy either, and the copies then lag the core by two frames until the next frame
+start. A frame start 37 or more cycles after the rise always makes its copy, and one 30 to 36 cycles after it may or
 may not, depending on the phase of the two clocks. A frame start 14 to 26 cycles before the fall either has its copy
 sent after the reset in the same way or has it cleared by the reset. Where no copy is sent after the reset, every
 frame start from the rise on makes its copy, which reaches the registers within four APB cycles after the later of

@@ -728,6 +728,14 @@ module viu_stack_tb;
     $display("viu_stack_tb: core clock %0d ps, APB clock %0d ps, %0d cycles a frame of one line", CORE_PERIOD_PS,
              APB_PERIOD_PS, LINE_CYCLES);
 
+    // Refuse a clock hop that can bring a lower copy's APB edges onto core edges
+    // Copy k's APB edges lie k clock hops after copy 0's. They stay off the core edges only for a whole hop, and
+    // for an even one when the core edges lie on even picoseconds.
+    hop_ps = clock_hop_ns * 1000.0;
+    if (hop_ps - $floor(hop_ps + 0.5) > 0.001 || $floor(hop_ps + 0.5) - hop_ps > 0.001 ||
+        (CORE_EDGE_OFFSET_PS == 0.0 && longint'($floor(hop_ps + 0.5)) % 2 != 0))
+      fail($sformatf("a clock hop of %0.1f ps can put a lower copy's APB edges on core edges", hop_ps));
+
     // Refuse forward delays that bring the core reset release of a lower copy onto one of its core edges
     for (int k = 1; k < COPIES; k++) begin
       release_ps = CORE_DRIVE_PS + k * (clock_hop_ns + forward_lag_ns) * 1000.0;

@@ -450,6 +450,11 @@ module viu_tb;
     return (phase + 5 * APB_PERIOD_PS - APB_DRIVE_PS + period_ps - 1) / period_ps - 1 - STATUS_REQUEST_DELAY;
   endfunction
 
+  // Count the core edges up to the sixth APB edge after a release at the start of a core cycle, and one more
+  function automatic int status_bound_offset();
+    return (6 * APB_PERIOD_PS - APB_DRIVE_PS + period_ps - 1) / period_ps + 1;
+  endfunction
+
   function automatic void print_status_check(int number, status_check_t check, int phase);
     $display("viu_tb: status check %0d: APB reset at cycle %0d for %0d APB cycles, tuser inside at cycle %0d,", number,
              check.cycle, check.length, check.tuser_inside);
@@ -468,10 +473,20 @@ module viu_tb;
     bit            found;
 
     // Place the first reset at the minimum length with no frame start inside it
-    // Its tuser only has to follow the release, so it takes the offset that a release on a core edge would get.
+    // Its tuser only has to follow the release, so it takes the offset that the rule below gives a release at the
+    // start of a core cycle. A release on a core edge would leave its cycle to the order of events, so the reset
+    // then moves to a later APB edge.
     check = '{cycle: status_reset_start(STATUS_FIRST_RESET), length: STATUS_FIRST_LENGTH, tuser_inside: -1,
               offset: status_request_offset(0), frame_count: frame_counts[0], release_cycle: 0};
     status_release_at(check.cycle, check.length, check.release_cycle, phase);
+    while (phase == 0 && check.cycle < STATUS_FIRST_RESET + STATUS_NEXT_RESET) begin
+      check.cycle = status_reset_start(check.cycle + 1);
+      status_release_at(check.cycle, check.length, check.release_cycle, phase);
+    end
+    if (phase == 0) begin
+      fail("status check 1: every APB edge near the first reset releases it on a core edge");
+      return;
+    end
     status_checks.push_back(check);
     print_status_check(1, check, phase);
 
@@ -480,7 +495,8 @@ module viu_tb;
     // tuser. The length is the shortest that puts the next tuser a frame gap later still and, for the second and
     // third releases, early (before 2/5) and late (from 4/5) in a core cycle. The copy requests of their tuser then
     // rise at the last core edge before the fifth APB edge after the release, where a fault in the status
-    // handshake shows. The fourth tuser comes six APB cycles after its release, where every phase makes a copy.
+    // handshake shows. The fourth tuser comes a cycle after the sixth APB edge that follows its release, where every
+    // phase makes a copy.
     for (int index = 1; index < 4; index++) begin
       tuser_cycle = status_checks[index - 1].release_cycle + status_checks[index - 1].offset;
       check = '{cycle: status_reset_start(status_checks[index - 1].release_cycle + STATUS_NEXT_RESET), length: 0,
@@ -489,7 +505,7 @@ module viu_tb;
       found = 0;
       for (int length = STATUS_FIRST_LENGTH; length <= STATUS_LENGTH_LIMIT && !found; length++) begin
         status_release_at(check.cycle, length, release_cycle, phase);
-        check.offset = (index == 3) ? (6 * APB_PERIOD_PS + period_ps - 1) / period_ps : status_request_offset(phase);
+        check.offset = (index == 3) ? status_bound_offset() : status_request_offset(phase);
         if (phase == 0 || release_cycle + check.offset < check.tuser_inside + STATUS_FRAME_GAP) continue;
         if (index == 1 && 5 * phase >= 2 * period_ps) continue;
         if (index == 2 && 5 * phase < 4 * period_ps) continue;
