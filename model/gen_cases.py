@@ -180,11 +180,19 @@ def random_colour(generator):
     return tuple(generator.randrange(1024) for _ in range(3))
 
 
+def distinct_colour(generator):
+    return tuple(generator.sample(range(64, 1024), 3))
+
+
 def place_point(view0, view1, generator, column0, disparity):
     colour = random_colour(generator)
     column1 = column0 - disparity // 16
     view0[column0] = solid(*colour, disparity)
     view1[column1] = solid(*(min(1023, channel + 37) for channel in colour), disparity)
+
+
+def lands_on(view, source, disparity, column, config):
+    return any(target.column == column for target in splat(view, source, solid(0, 0, 0, disparity), config))
 
 
 def disparity_for(view, source, column, weight, config):
@@ -265,9 +273,11 @@ def edges():
     generator = case.random
     ramp = Config(0, 0x0020, 0x010)
     flat = Config(0, 0x0000, 0x010)
+    accumulating = Config(0, 0x0000, 0x800)
     write = case.commit(10, ramp, note='factor j/8, held at 255 from column 2040')
     first = first_frame_after(write)
     second = first + LINE_CYCLES
+    third = second + LINE_CYCLES
 
     # Integer shifts at right edges
     view0, view1 = empty_views()
@@ -289,37 +299,77 @@ def edges():
             view0[column] = solid(red, green, levels[(red + green) % 4], 0)
             column += 3
 
-    # Entry pairs one to four sources apart
-    for pair, gap in enumerate((1, 2, 3, 4)):
-        target = 1700 + 40 * pair
+    # Entry pairs one to four sources apart in every bank
+    # An earlier splat of weight 8 leaves an old word in the entry. One source behind the first splat, the second
+    # either accumulates onto it or is nearer by one more than the tolerance, so that it replaces the entry only if
+    # it sees no larger disparity than the first splat's.
+    pairs = ((1, 11), (1, None), (2, 13), (3, 10), (4, 7))
+    for pair, (gap, weight) in enumerate(pairs * 4):
+        target = 1560 + 18 * pair + pair // 5
         source = target + 20
-        weight = 16 - 3 * pair
+        earlier_disparity = disparity_for(0, source - 2, target, 8, ramp)
         first_disparity = disparity_for(0, source, target, 16, ramp)
-        second_disparity = disparity_for(0, source + gap, target, weight, ramp)
-        view0[source] = solid(*random_colour(generator), first_disparity)
-        view0[source + gap] = solid(*random_colour(generator), second_disparity)
+        if weight is None:
+            second_disparity = first_disparity + ramp.tolerance + 1
+            assert lands_on(0, source + gap, second_disparity, target, ramp)
+        else:
+            second_disparity = disparity_for(0, source + gap, target, weight, ramp)
+        view0[source - 2] = solid(*distinct_colour(generator), earlier_disparity)
+        view0[source] = solid(*distinct_colour(generator), first_disparity)
+        view0[source + gap] = solid(*distinct_colour(generator), second_disparity)
 
-    # Readout beside sources t + 126 to t + 128
-    # The variants accumulate all three, clamp the last, move the middle one away, and clamp all three.
+    # Nearer view 1 splat after a farther one in every bank
+    # Near a factor of 255 a view 1 shift is a small part of its disparity, so source t - 1 at 128.0 columns lands on
+    # column t, where source t - 3 has left a smaller disparity. Source t then meets the entry at exactly the
+    # tolerance below 128.0 columns, and it accumulates only if it sees no larger disparity.
+    for index in range(4):
+        target = 1913 + 5 * index
+        source = target - 1
+        earlier_disparity = next(disparity for disparity in range(1, MAX_DISPARITY - 2 * ramp.tolerance)
+                                 if lands_on(1, source - 2, disparity, target, ramp))
+        second_disparity = MAX_DISPARITY - ramp.tolerance
+        assert lands_on(1, source, MAX_DISPARITY, target, ramp)
+        assert lands_on(1, source + 1, second_disparity, target, ramp)
+        view1[source - 2] = solid(*distinct_colour(generator), earlier_disparity)
+        view1[source] = solid(*distinct_colour(generator), MAX_DISPARITY)
+        view1[source + 1] = solid(*distinct_colour(generator), second_disparity)
+
+    # Readout beside sources t + 126 to t + 128 in every bank
+    # The variants accumulate all three, clamp the last, move the middle one away, and clamp all three. The factor
+    # is 255 here, so view 1 is left out of the first twelve of these columns to leave view 0 alone in the output.
     variants = ((0, 0, 0), (0, 0, 2047), (0, -40, 0), (1000, 1000, 1000))
-    for index, target in enumerate(range(2300, 3900, 160)):
+    for index in range(16):
+        target = 2300 + 100 * index + (index + index // 4) % 4
         for offset, change in zip((126, 127, 128), variants[index % 4]):
             disparity = disparity_for(0, target + offset, target, 8, ramp) + change
-            view0[target + offset] = solid(*random_colour(generator), min(4095, disparity))
-        view1[target] = solid(*random_colour(generator), 0)
+            view0[target + offset] = solid(*distinct_colour(generator), min(4095, disparity))
+        if index >= 12:
+            view1[target] = solid(*random_colour(generator), 0)
     case.source_line(first, view0, view1, user=True)
     write = case.commit(first + 200, flat, note='factor 0')
     assert second >= write + COMMIT_DELAY
 
-    # Reused view 1 slots
+    # Reused view 1 slots in every bank
     # Source t + 128 with 128.0 columns lands in column t + 256, which shares the slot of column t.
     view0, view1 = empty_views()
-    for index, target in enumerate(range(2400, 3700, 100)):
+    for index in range(13):
+        target = 2400 + 100 * index + index % 4
         view1[target] = solid(*random_colour(generator), 0)
         view1[target - 20] = solid(*random_colour(generator), 320)
         view1[target + 128] = solid(*random_colour(generator), 2048 + 700 * (index % 3 == 2))
         if index % 2:
             view1[target + 127] = solid(*random_colour(generator), 2032)
+
+    # Disparity of a forwarded clear
+    # Column t and the bank's last merge before source t + 128 both hold 128.0 columns. Source t + 128 at
+    # 127.5 columns must see the entry empty. Had it seen 128.0 columns, the entry would keep that disparity and
+    # discard the splat of source t + 129 at 126.5 columns as farther.
+    for index in range(0, 12, 3):
+        target = 2440 + 100 * index + index % 4
+        view1[target - 128] = solid(*distinct_colour(generator), 2048)
+        view1[target + 124] = solid(*distinct_colour(generator), 2048)
+        view1[target + 128] = solid(*distinct_colour(generator), 2040)
+        view1[target + 129] = solid(*distinct_colour(generator), 2024)
 
     # Integer shifts at right edges
     for column in range(900, 1250):
@@ -337,13 +387,38 @@ def edges():
             view0[column + 300] = solid(blue, red, levels[(red + blue) % 4], 16 * (column % 5))
             column += 4
 
-    # Entry pairs one to four sources apart
-    for pair, gap in enumerate((1, 2, 3, 4)):
-        source = 2000 + 50 * pair
-        view1[source] = solid(*random_colour(generator), 16 * 20)
-        view1[source + gap] = solid(*random_colour(generator), 16 * (20 - gap) + (pair == 0))
+    # Entry pairs one to four sources apart in every bank
+    for pair, gap in enumerate((1, 2, 3, 4) * 4):
+        source = 2000 + 24 * pair + pair // 4
+        view1[source] = solid(*distinct_colour(generator), 16 * 20)
+        view1[source + gap] = solid(*distinct_colour(generator), 16 * (20 - gap) + (gap == 1))
     case.source_line(second, view0, view1, user=True)
-    case.end(line_end(second))
+    write = case.commit(second + 200, accumulating, note='factor 0, tolerance 128 columns')
+    assert third >= write + COMMIT_DELAY
+
+    # Forwarded entries at a tolerance of 128 columns
+    # Every splat accumulates here, so a splat that meets a clear or a write in flight adds every field of the
+    # entry that it was given, and a wrong field of that entry shows in the output.
+    view0, view1 = empty_views()
+    for index in range(8):
+        target = 2400 + 100 * index + index % 4
+        view1[target] = solid(*distinct_colour(generator), 0)
+        view1[target - 20] = solid(*distinct_colour(generator), 320)
+        view1[target + 124] = solid(*distinct_colour(generator), 2048)
+        view1[target + 128] = solid(*distinct_colour(generator), 2040 if index >= 4 else 2048)
+
+    # Three sources on one entry in every bank
+    # The last two are one source apart. The weight sums 8 and 19 that the first two leave share no bit, so a mix
+    # of the old word and the entry in flight would change the weight.
+    for index in range(4):
+        source = 2000 + 40 * index + index
+        target = source + 20
+        view1[source - 2] = solid(*distinct_colour(generator), 16 * 21 + 8)
+        view1[source] = solid(*distinct_colour(generator), 16 * 20 + 5)
+        view1[source + 1] = solid(*distinct_colour(generator), 16 * 19)
+        assert target % 4 == index
+    case.source_line(third, view0, view1, user=True)
+    case.end(line_end(third))
     return case
 
 
@@ -885,7 +960,7 @@ def operations_text(case, reads, covers):
 COVERS = {
     'workload': 'the sustained throughput and the fixed latency',
     'meet': 'DR-1, second review case 1',
-    'edges': 'DR-2, DR-3, second review case 3, forwarding distances',
+    'edges': 'DR-2, DR-3, second review case 3, every forwarding distance in every bank',
     'depth': 'the depth test and weight limit, equal disparities at a tolerance of zero in every bank',
     'protocol': 'DR-7, second review case 5',
     'commit': 'DR-4, DR-5, second review cases 2 and 4 (broadcast write, frame count)',
