@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--period-ps", type=int, help="core period, by default the one of design.json")
     parser.add_argument("--work", default="build/checks/status_window")
     parser.add_argument("--design-fault", choices=sorted(FAULTS), help="build the design with this fault")
+    parser.add_argument("--bench", default=MAIN_BENCH, help="the main testbench whose status_reset schedule is judged")
     parser.add_argument("--release-delays", default=str(BENCH_DELAY),
                         help="comma-separated delays of the release after an APB edge, in ps")
     options = parser.parse_args()
@@ -100,7 +101,7 @@ def main():
     for tool in ("verilator", "make"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not installed")
-    for file in ("design.json", BENCH, MAIN_BENCH, SRAM_MODEL, GATE_MODEL, CROSSING):
+    for file in ("design.json", BENCH, options.bench, SRAM_MODEL, GATE_MODEL, CROSSING):
         if not os.path.isfile(file):
             fail(f"{file} is missing")
     with open("design.json") as handle:
@@ -140,8 +141,8 @@ def main():
     for name, files in variants.items():
         print(f"status_window: building {name}")
         binaries[name] = build(name, files, "viu_status_window_tb", BENCH, work)
-    print("status_window: building the main testbench")
-    main_bench = build("main_bench", variants["design"], "viu_tb", MAIN_BENCH, work)
+    print(f"status_window: building the main testbench {options.bench}")
+    main_bench = build("main_bench", variants["design"], "viu_tb", options.bench, work)
 
     # Read the status_reset schedule that the main testbench builds at this period
     log = os.path.join(work, "status_reset.log")
