@@ -56,11 +56,8 @@ proc feedthrough_dont_touch {flag} {
 feedthrough_dont_touch 1
 
 # Repair on the extracted wires
-# Slew is repaired 15% inside its limit at both corners, so that it stays 10% inside at sign-off. The sign-off
-# extraction read 10.7 ps more than this stage on the block's worst net (run AI, FF: 304.0 ps here, 314.7 ps at
-# sign-off). That net reached its worst slew at FF, where the input pins load it 26% more than at SS.
-repair_design -slew_margin 15
 if {$setup_slack < 0 || $slew_violations > 0 || $capacitance_violations > 0} {
+  repair_design
   repair_timing -setup -setup_margin 5
 }
 
@@ -142,29 +139,6 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment $signal_layers 0.25
 feedthrough_block_m5 global
 global_route -congestion_report_file $report_dir/8_eco_congestion.rpt -verbose
-
-# Repair slew on the new global routes
-# The full route gives every net a new path, so a net repaired on its old wires can come out far slower (a
-# normalizer select of 34 loads on one BUFx2: 247.7 ps on the old route, 364.7 ps at SS after the full route).
-# Slew is repaired again on the new global routes, 15% inside its limit at both corners, with every other cell
-# locked so that the global routes stay valid.
-estimate_parasitics -global_routing
-feedthrough_dont_touch 1
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-repair_design -slew_margin 15
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion_repair.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-feedthrough_dont_touch 0
 feedthrough_draw_guides
 feedthrough_block_m5 detail
 detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
