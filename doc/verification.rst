@@ -27,7 +27,8 @@ Bench runs
      - Both views of one scene point on one output column at several factors and on a ramp
    * - ``edges``
      - Integer shifts at a nearer object's edge, the reused view 1 slot at a shift of 128, full-weight colours,
-       splats on one entry at every forwarding distance
+       splats on one entry at every forwarding distance in every bank, with distinct colours, and a third frame
+       at a tolerance of 128 columns in which every forwarded entry is added into
    * - ``depth``
      - Nearer, within and farther splats against a tolerance of 2.0 columns and the weight limit of 127, then a
        frame of single-disparity surfaces at a tolerance of zero over every bank of both views
@@ -48,14 +49,107 @@ Bench runs
    * - ``apb``
      - Reset values, reads and writes, PSLVERR, the select rotation, the feedthroughs and the return chain
    * - ``status_reset``
-     - A frame start inside each of three long APB resets, with the next ``tuser`` 24, 25 and 34 cycles after the
-       release (no copy, no copy, a copy), and a ``tuser`` 24 cycles after a minimum-length APB reset without a
-       waiting copy (a copy), each followed by two reads of ``STATUS``
+     - A frame start inside each of three long APB resets, with the next ``tuser`` where a fault in the status
+       handshake shows (no copy) after a release early and one late in a core cycle, and at the stated bound (a
+       copy) after the third, and a ``tuser`` after a minimum-length APB reset without a waiting copy (a copy),
+       each followed by two reads of ``STATUS``
 
 In every run the bench also checks the fixed latency of 280 cycles from its own view of the input timebase, the
 select rotation, every feedthrough, the OR of the return chain, PREADY during and after each reset, and that no
 output beat leaves while the core is in reset. The workload run prints ``FIGURE cycles_per_pixel`` and
 ``FIGURE latency_cycles``.
+
+The status_reset schedule
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The locked testbench in ``tb/`` builds the ``status_reset`` run from a table of cycles chosen for 904 ps. At 833 ps
+its second reset ends after its third is due, at cycle 18,180 against 17,094, so the APB domain stays in reset to
+the end of the run and seven accesses never complete. No design can pass it at 833 ps. The testbench in
+``tb/renewal/`` differs from the locked one only where the run depends on the period, and it waits for the lock to
+be renewed from it. The sign-off command cannot leave its lock check open, so the sign-off runs keep the locked
+testbench until then.
+
+The testbench in ``tb/renewal/`` builds the ``status_reset`` run from the core period and the APB period, so that it
+has the same meaning at every speed grade. The first APB reset starts at cycle 200 and lasts the minimum of 4 APB cycles, with no
+frame start inside it. Each later reset starts 300 cycles after the last release, at least 1 ns ahead of the APB
+edge that asserts it, and holds one frame start 8,284 cycles after the last ``tuser``. Its length is the shortest
+that puts the next ``tuser`` another 8,284 cycles later. The second release must also fall before 2/5 of a core
+cycle and the third from 4/5 on. After these two the next ``tuser`` comes where its copy request rises at the last
+core edge before the fifth APB edge after the release, three edges after the ``tuser`` cycle, which is where a fault
+in the status handshake shows. After the fourth release the ``tuser`` comes one cycle after the sixth APB edge that
+follows it, counted for a release at the start of a core cycle, where every phase makes its copy. A first release
+that would fall on a core edge moves to a later APB edge. The testbench checks at each release that it came in the
+cycle that it built, and fails a period at which it cannot place a release (at 1,000 ps, where the APB period is
+exactly five core periods, every release falls on a core edge). It prints its schedule at the start of the run. At
+904 ps the whole log of the run equals that of the locked testbench, apart from these lines:
+
+.. code-block:: text
+
+   viu_tb: status check 1: APB reset at cycle 200 for 4 APB cycles, tuser inside at cycle -1,
+   viu_tb: status check 1: release in cycle 223 at 528 ps, tuser 24 cycles after it, frame count 1
+   viu_tb: status check 2: APB reset at cycle 523 for 2941 APB cycles, tuser inside at cycle 8531,
+   viu_tb: status check 2: release in cycle 16794 at 344 ps, tuser 24 cycles after it, frame count 2
+   viu_tb: status check 3: APB reset at cycle 17094 for 2946 APB cycles, tuser inside at cycle 25102,
+   viu_tb: status check 3: release in cycle 33392 at 752 ps, tuser 25 cycles after it, frame count 4
+   viu_tb: status check 4: APB reset at cycle 33692 for 2939 APB cycles, tuser inside at cycle 41701,
+   viu_tb: status check 4: release in cycle 49952 at 512 ps, tuser 34 cycles after it, frame count 7
+
+At 833 ps it prints:
+
+.. code-block:: text
+
+   viu_tb: status check 1: APB reset at cycle 200 for 4 APB cycles, tuser inside at cycle -1,
+   viu_tb: status check 1: release in cycle 227 at 336 ps, tuser 26 cycles after it, frame count 1
+   viu_tb: status check 2: APB reset at cycle 528 for 2710 APB cycles, tuser inside at cycle 8537,
+   viu_tb: status check 2: release in cycle 16800 at 27 ps, tuser 26 cycles after it, frame count 2
+   viu_tb: status check 3: APB reset at cycle 17100 for 2768 APB cycles, tuser inside at cycle 25110,
+   viu_tb: status check 3: release in cycle 33720 at 667 ps, tuser 27 cycles after it, frame count 4
+   viu_tb: status check 4: APB reset at cycle 34021 for 2708 APB cycles, tuser inside at cycle 42031,
+   viu_tb: status check 4: release in cycle 50281 at 354 ps, tuser 37 cycles after it, frame count 7
+
+Every integer core period from 800 to 999 ps builds a run that passes on the RTL.
+
+The status copy windows come from a sweep of the RTL that you can repeat for any period:
+
+.. code-block:: sh
+
+   make renewal-benches                                 # at the period of design.json, in CI
+   python3 checks/status_window.py --bench tb/renewal/viu_tb.sv --period-ps 904 --release-delays 100,200,1000,2500,4000
+
+The sweep builds a small testbench (``checks/status_window_tb.sv``) on the design and on two copies of the RTL with
+one fault each in the status handshake. ``load_before_acknowledge`` lets the core offer a copy before the last
+acknowledge has dropped, and ``acknowledge_drops_early`` lets the APB side drop its acknowledge while the request is
+still high. For 20 release phases it releases a long APB reset with a waiting copy and places the next ``tuser`` at
+every offset from 10 to 45 cycles. It also builds the main testbench, reads its schedule and fails unless the
+``tuser`` after the second and third releases gets no copy from the design and a newer one from both faults, and
+the one after the fourth release is at least one cycle past the last offset that made no copy at the testbench's
+release delay of 200 ps. With ``--design-fault`` it builds the design with a fault, and it then fails on the
+second and third checks. Its results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Release delays
+     - Last offset with no copy
+     - First offset with a copy at every phase
+     - Faults differ, second and third checks
+     - Bound at 200 ps
+   * - 904 ps
+     - 100 to 4000 ps
+     - 27 to 33
+     - 34
+     - 24 and 25
+     - 34
+   * - 833 ps
+     - 100 to 4000 ps
+     - 30 to 35
+     - 36
+     - 26 and 27
+     - 37
+
+Both faults make the main testbench fail ``status_reset`` on the reads of ``STATUS`` after the second and third
+releases, at 833 ps and at 904 ps.
 
 Stack of four copies
 ^^^^^^^^^^^^^^^^^^^^
@@ -83,8 +177,8 @@ is reported, and it fails only if a copy loads it at neither of the next two fra
 the bench holds the next line until copy 0's synchronizer has caught the request at a core edge that copy 3's has
 missed, and starts the line in that cycle.
 
-The run below was made with Verilator 5.046 and the default delays. It simulates 116 us and 16 frames, and takes
-about 25 s, of which the build takes 22 to 24 s.
+The run below was made at 833 ps with Verilator 5.046 and the default delays. It simulates 107 us and 16 frames,
+and takes about 35 s, of which the build takes 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -94,31 +188,31 @@ about 25 s, of which the build takes 22 to 24 s.
      - Frame taken by copies 0, 1, 2, 3
      - Result
    * - First set
-     - 3.002 us
+     - 3.001 us
      - 1, 1, 1, 1
      - pass
    * - Well after a frame start
-     - 6.436 us
+     - 5.852 us
      - 2, 2, 2, 2
      - pass
    * - Three microseconds before
-     - 3.001 us
+     - 3.002 us
      - 3, 3, 3, 3
      - pass
    * - Just outside the interval
-     - 2.005 us
+     - 2.008 us
      - 4, 4, 4, 4
      - pass
    * - Software rule
-     - 7.309 us
+     - 6.704 us
      - 6, 6, 6, 6
      - pass
    * - Software rule, first set pending
-     - 7.298 us
+     - 6.725 us
      - 8, 8, 8, 8
      - pass
    * - Just inside the interval
-     - 1.998 us
+     - 1.996 us
      - 9, 9, 9, 9
      - reported
    * - One microsecond before
@@ -145,29 +239,51 @@ You can change the delays and the select of the ``COMMIT`` write with plusargs i
 ``+commit_select=7`` the write leaves out copy 3, and the run fails on every case because copy 3 never loads a
 set.
 
-The stack testbench fixes its core period in a constant, so the script builds it from a copy in its work folder in
-which that one line takes the core period from ``design.json``. The testbench makes its clock from two equal half
-periods at a resolution of 1 ps, so an odd period runs 1 ps long while the testbench places its writes with the
-period it was given. At 833 ps the error outgrows the 22 ns margin of the cases at the synchronizer, and those cases
-fail on the testbench's own arithmetic. An odd period is therefore simulated at the even periods on either side of it,
-832 and 834 ps for 833 ps. The table above was made at 904 ps.
+The locked stack testbench fixes its core period in a constant and makes its clock from two equal half periods at a
+resolution of 1 ps, so an odd period runs 1 ps long while the testbench places its writes with the period it was
+given. At 833 ps the error outgrows the 22 ns margin of the cases at the synchronizer. ``make stack-commit``
+therefore builds it from copies in its work folder that differ from it in the period line only, at the even
+periods on either side of an odd one (832 and 834 ps for 833 ps). The stack testbench in ``tb/renewal/`` takes the
+period as the parameter ``CORE_PERIOD_PS``. Each clock's high half is the period halved and rounded down, and its
+low half the rest, so every period of whole picoseconds runs exactly, and a period that is not a multiple of 4 ps
+shifts the core clock by half a picosecond, which keeps every APB edge off every core edge. ``make renewal-benches``
+runs it at the period itself. At 904 ps its log equals that of the locked testbench apart from Verilator's own
+report lines, and it fails with ``+commit_select=7`` at 833 and 904 ps. The table above is its run at 833 ps.
 
 Results
 -------
 
 Release 1.2 runs the bench at the 833 ps of ``design.json``. In its release sign-off run (run AI), 11 of the 12 runs
-pass on the RTL. ``status_reset`` fails, because the testbench builds that run with APB reset start cycles chosen
-for 904 ps, and at 833 ps its second reset ends after its third is due (see below). The sign-off command counts
+pass on the RTL. ``status_reset`` fails, because the locked testbench builds that run with APB reset start cycles
+chosen for 904 ps, and at 833 ps its second reset ends after its third is due. The sign-off command counts
 coverage, draws mutants and runs the gate-level bench only when every run passes, so those checks are open as well,
-and the gate-level bench shows the same single failure on both netlists (22 of 24 items pass). The same sign-off
-command run on a copy of the project whose bench list leaves out ``status_reset`` passes the bench, coverage and
-mutants: 28 of 30 mutants caught over all modules and 17 of 20 in control logic. On the netlists of run AH, whose
-final netlist equals run AI's, the same copy passes the gate-level bench, 22 of 22 items. Its survivors are the two held
-and request register mutants of the table below and the two status handshake mutants that only ``status_reset``
-reaches, and one sum bit of a normalizer that can never be 1. The final netlist of run AI is proved equal to the
-synthesized one and matches the RTL, the workload gives 2.0 cycles per output pixel and a latency of 280 cycles,
-the scan shift simulation passes on all eight chains of the final netlist, and the four-state check passes on the
-RTL. The stack simulation passes at 832 and 834 ps and fails, as it should, with ``+commit_select=7``.
+and the gate-level bench shows the same single failure on both netlists (22 of 24 items pass). The final netlist of
+run AI is proved equal to the synthesized one and matches the RTL, the workload gives 2.0 cycles per output pixel
+and a latency of 280 cycles, the scan shift simulation passes on all eight chains of the final netlist, and the
+four-state check passes on the RTL. The stack simulation of the locked stack testbench passes at 832 and 834 ps.
+
+The sign-off command, run with ``--only`` and an output folder of its own on a scratch copy of the project in which
+the two testbenches of ``tb/renewal/`` replace the locked ones and ``signoff/pending`` is empty, gave these results
+on release 1.2's RTL at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``design``, ``bench``
+     - pass, 12 of 12 runs (16 items), latency 280 cycles, 2.0 cycles per pixel
+   * - ``coverage``
+     - pass, 100% of 525 lines, 98.4% of 188 branches
+   * - ``mutants``
+     - pass, 28 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14)
+   * - ``gatesim``
+     - pass, 24 of 24 items on the synthesized and final netlists of run AI, from three random starts and all ones
+
+The mutant survivors are a bank's held green register inverted and a readout request register reset to 1, both
+in the table below, and a normalizer sum bit stuck at 0 that is never 1. The same scratch copy with ``period_ns``
+set to 0.904 and its cases regenerated passes all 12 runs. ``make renewal-benches`` passes at 833 ps, and its stack
+simulation fails, as it should, with ``+commit_select=7``.
 
 The RTL of release 1.0 was frozen at commit fe61571. Release 1.1 adds the register file clock gates and release 1.2
 its retiming, which the plan lists among its changes after the freeze. In the release sign-off run of release 1.1
@@ -187,11 +303,10 @@ Known weaknesses
 
    * - Item
      - Reason
-   * - ``status_reset`` at 833 ps
-     - The testbench builds the run with reset start cycles and ``tuser`` offsets chosen at 904 ps, so it fails
-       at 833 ps whatever the design does, and coverage, mutants and the gate-level bench wait on it. Their
-       figures at 833 ps come from a copy of the project without that run, and the status copy windows at
-       833 ps from a sweep of ``tuser`` offsets that is not in the repository.
+   * - ``status_reset`` at some periods
+     - The run cannot place its releases where the APB period is a whole number of core periods (1,000 ps in the
+       range from 800 to 1,000 ps), and it fails there. It also relies on ``now_ps``, which Verilator 5.046 rounds
+       to whole nanoseconds, so each reset starts at least 1 ns ahead of the APB edge that asserts it.
    * - Mutant: a bank's readout request register resets to 1
      - No input sequence in functional mode can show it. The wrong request exists only while the core is in reset,
        and it reaches the bank's read valid three cycles after the release, when the readout clock is already gated
@@ -223,27 +338,11 @@ Known weaknesses
        split them. No run measures the least safe distance.
    * - ``tuser`` 64 to 99 cycles after a core reset
      - The specification leaves the outcome open, and no run places a ``tuser`` there.
-   * - Frame start 27 to 33 cycles after an APB reset with a waiting status copy, or 14 to 26 cycles before the reset
+   * - Frame start 30 to 36 cycles after an APB reset with a waiting status copy, or 14 to 26 cycles before the reset
      - The specification leaves the outcome to the phase of the two clocks, and no run places a frame start there.
 
-The status windows in the interface specification come from a simulation of the block's RTL outside the bench, at
-904 ps and 5 ns. It placed the next ``tuser`` at every cycle from 5 before to 45 after the end of a long APB reset,
-with and without a waiting copy, at eight core clock phases and five delays of the release after an APB clock edge,
-and a frame start at every cycle from 45 before to 3 after the start of an APB reset. With a waiting copy the design
-made no copy for a ``tuser`` up to 26 to 32 cycles after the release and a copy from 27 to 33 cycles on, depending
-on the phase. The stated bound of 34 adds one cycle for a synchronizer that settles late. The same simulation with
-either status handshake mutant applied to a copy of the RTL gave a newer copy for some ``tuser`` offsets from 16 to
-32 cycles. For a release 200 ps after an APB clock edge, as the bench drives it, both mutants differ at 24 cycles
-when the release comes early in a core cycle and at 25 when it comes late. The ``status_reset`` run places its
-``tuser`` there, and both mutants fail it on the reads of ``STATUS`` after those two releases.
-
-A simulation of the same kind at 833 ps made no copy for a ``tuser`` up to 30 to 35 cycles after the release and a
-copy from 31 to 36 cycles on, so the stated bound is now 37. The window is set by the APB clock, and 37 cycles of
-833 ps (30.8 ns) match 34 cycles of 904 ps (30.7 ns). A frame start up to 14 cycles before the fall always had its
-copy sent after the reset, no dropped set loaded at a frame start more than 6 cycles after the fall, and every copy
-reached the registers within 17.5 ns of the later of its ``tuser`` and the release, so the other figures hold at 833
-ps. The ``status_reset`` run keeps the reset times and ``tuser`` offsets that were chosen at 904 ps, and it fails at
-833 ps. Its second reset, 2,941 APB cycles from core cycle 523, ends at cycle 18,180, after the third reset is due
-at cycle 17,094. The testbench asserts the third reset in the same time step as the release, so the APB domain stays
-in reset to the end of the run and seven accesses never complete. Its ``tuser`` 34 cycles after the last release
-also falls inside the new window.
+The status windows in the interface specification come from the sweep above and from a simulation of the same kind
+that also placed a frame start at every cycle from 45 before to 3 after the start of an APB reset. At 833 ps a
+frame start up to 14 cycles before the fall always had its copy sent after the reset, no dropped set loaded at a
+frame start more than 6 cycles after the fall, and every copy reached the registers within 17.5 ns of the later of
+its ``tuser`` and the release. That second simulation is not in the repository.

@@ -194,3 +194,101 @@ sign-off figure equal run AH's (see ``signoff.rst``).
      - 39,874, 23.7%
      - 38,998, 26.1%
      - 39,057, 26.1%
+
+Per-field copies of the bank engine's selects (runs AJ to AL)
+-------------------------------------------------------------
+
+Run AI's worst ``core_clk`` path (+9.5 ps at SS) started at a bank engine's ``use_write_data`` flop, whose
+inverter drove 29 loads. Its worst slew, 314.7 ps at FF against 320, was not on a select but at the far end of
+``merge_splat``'s net, the write register's load enable of 66 loads on one BUFx6f, 17 um from its driver:
+
+.. code-block:: text
+
+   Net view0_bank[0].u_bank/net2095   SS: pin capacitance 24.95-34.05 fF, wire 16.00 fF
+                                      FF: pin capacitance 31.36-41.98 fF, wire 16.00 fF
+   place2127/Y (BUFx6f_ASAP7_75t_SL)  SS: slew 60.6 ps    FF: slew 16.2 ps
+   _2256_/A at the far end            SS: 280.5 ps (fall), 293.5 ps    FF: 309.6 ps (fall), 314.7 ps
+
+The buffer switches faster at FF, but the far pins' slew is set by the wire, whose resistance is the same at both
+corners, and the FF library gives the input pins about 26% more capacitance. The ECO stage repaired slew only
+against the limit itself, on the routed estimate, which read 304.0 ps at FF and 290.9 ps at SS for that pin.
+
+The bank engine now keeps one copy of ``use_write``, ``use_read`` and the load enable for each of the five entry
+fields, each in an ``always_ff`` block with ``keep`` so that Yosys's register merging leaves them apart (80 select
+flops and 40 load flops in the synthesized netlist). The change is cycle-equal, and the bench's latency is 280.
+Run AJ built it from a clean folder. At the tree it had 135 endpoints within 60 ps of failing against AI's 183, and
+the bank engine's worst moved from +30.1 to +46.3 ps. After the ECO stage ``core_clk`` had +19.0 ps at SS, but two
+targets failed:
+
+- The ECO stage's full reroute took a normalizer select (``scale[2]``, 34 loads on one BUFx2) from 247.7 ps on the
+  old route to 364.7 ps at SS, and 19 pins passed 320 ps. The swaps after the reroute give faster flavours to L and
+  R drivers only, and this one was already SL.
+- The clock spread at SS was 89.3 ps against 80. Every flop arrived from 250 to 321.4 ps, and only the register
+  file pins, aimed 30 ps ahead of the mean, came earlier, from 232.1 ps.
+
+Run AK took AJ's route through an ECO stage that repairs slew 15% inside the limit on its new global routes, with
+every other cell locked, before the detailed route. The repair found 9 nets and added 16 buffers, and the worst
+slew fell to 260.0 ps at SS and 194.9 ps at FF. Setup rose to +30.5 ps at SS. The spread stayed at 88.2 ps,
+because the tree was AJ's.
+
+Run AL is the clean build of commit 286849a, which also halves the register file lead to 15 ps.
+Every sign-off check of run AL passed but the four items that wait on ``status_reset``, and so did every own
+script but one: the clock trunk had 89.7% of its wire on M5 and M6 against the target of 90% (M2 40 um, M3 128 um,
+M4 161 um, M5 1,273 um, M6 1,604 um). The trunk's share depends on the ECO stage's full reroute, as in runs AG
+(89.7%) and AH (91.7%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AI (released)
+     - Run AJ
+     - Run AK
+     - Run AL
+   * - core_clk setup at SS, hold at FF (ps)
+     - +9.5, +5.7
+     - +19.0, +5.0
+     - +30.5, +4.5
+     - +30.8, +5.1
+   * - Window setup at SS, hold at FF (ps)
+     - +4.8, +1.3
+     - +5.0, +1.4
+     - +5.1, +1.4
+     - +4.9, +1.4
+   * - Worst slew at SS, FF (ps), limit 320, goal 288
+     - 293.5, 314.7
+     - 364.7, 316.2
+     - 260.0, 194.9
+     - 261.1, 213.3
+   * - Skew at SS (ps), limit 80
+     - 71.6
+     - 89.3
+     - 88.2
+     - 64.7
+   * - Insertion at SS, TT, FF (ps), limit 350
+     - 298.4, 223.3, 182.8
+     - 321.4, 242.2, 199.8
+     - 321.3, not read, not read
+     - 320.5, 240.8, 198.0
+   * - Clock trunk on M5 and M6, target 90%
+     - 91.7%
+     - 91.1%
+     - not read
+     - 89.7%
+   * - Power (mW), target 62; IR drop VDD, VSS
+     - 50.83; 0.88%, 0.81%
+     - 51.22; 0.97%, 0.88%
+     - 51.23; 0.97%, not read
+     - 51.28; 0.97%, 0.88%
+   * - Placed cells, SLVT
+     - 39,057, 26.1%
+     - 39,611, 26.5%
+     - 39,627, not read
+     - 40,392, 25.9%
+
+Release 1.2 keeps run AI's layout, because run AL misses the trunk target, so the RTL and the flow of the release
+stay those of commit 5cf5d4f. The per-field copies, the 15 ps lead and the slew repair on the new global routes are
+in commits 4743564 and 286849a. Run AI's worst slews, 293.5 ps at SS and 314.7 ps at FF, stay above 90% of the
+limit at both corners, because its ECO stage repairs slew against the limit itself and on the old routes. Run AL
+shows that the repair on the new global routes holds both corners inside 288 ps. The figures of run AK marked
+"not read" were not taken from its reports.

@@ -379,6 +379,41 @@ area without the register files.
      - 5,317 without the register files (59.7% with them)
      - 39,057 placed
      - :doc:`signoff`, :doc:`grade833`, :doc:`power`
+   * - AJ
+     - Per-field copies of the bank engine's selects and load enable (the code of commit 4743564), clean build
+       to sign-off. Judged at the tree against AI. Fails the slew limit after the ECO stage's full reroute
+       (364.7 ps at SS) and the clock skew target (89.3 ps at SS)
+     - +19.0 (core_clk); window +5.0 at SS
+     - 0
+     - +5.0 (core_clk, FF); window +1.4 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,377 without the register files
+     - 39,611 placed
+     - :doc:`grade833`
+   * - AK
+     - Run AJ's route with the ECO stage repairing slew on its new global routes: every sign-off check passes but
+       the four items that wait on ``status_reset``; the clock skew target still fails (88.2 ps at SS)
+     - +30.5 (core_clk); window +5.1 at SS
+     - 0
+     - +4.5 (core_clk, FF); window +1.4 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,380 without the register files
+     - 39,627 placed
+     - :doc:`grade833`
+   * - AL
+     - Clean build of commit 286849a (the copies of run AJ, a register file lead of 15 ps, the ECO stage's slew
+       repair on its new global routes) to sign-off: every sign-off check passes but the record and the four items
+       that wait on ``status_reset``; the clock trunk target fails (89.7% on M5 and M6). Not taken for release 1.2
+     - +30.8 (core_clk); window +4.9 at SS
+     - 0
+     - +5.1 (core_clk, FF); window +1.4 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,436 without the register files
+     - 40,392 placed
+     - :doc:`grade833`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

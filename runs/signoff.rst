@@ -86,6 +86,29 @@ figure that includes it is an estimate.
    * - Liberty against the routed block, both modes
      - Pass, within 3.8, 4.2 and 4.4 ps at SS, TT and FF
 
+Release 1.2 with the renewed testbenches
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The testbenches in ``tb/renewal/`` follow the core period, and the lock check fails while they stand at the locked
+paths, which the sign-off command cannot leave open. They were run in scratch copies of the project with the two
+files copied over the locked ones and an empty ``signoff/pending``, each with an output folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/viu.toml --only design,bench,coverage,mutants --out ...   (release 1.2's RTL, 833 ps)
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   signoff run signoff/viu.toml --only gatesim --out ...   (the netlists of run AI)
+   PASS  gatesim      24 of 24 items passed
+   signoff run signoff/viu.toml --only design,bench --out ...   (period_ns 0.904, cases regenerated)
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+
+These runs do not sign anything off. Release 1.2 is signed off once the lock holds the two testbenches and one
+``make signoff`` on a clean checkout gives SIGNOFF PASS.
+
 Release 1.1 (run AE)
 --------------------
 

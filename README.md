@@ -16,18 +16,28 @@ rebuilt the block from synthesis to GDS and the hand-off views. Every timing, la
 of the sign-off command passed at 833 ps, and so did every one of the project's own scripts. **Release 1.2 is not
 signed off**, because one run of the locked testbench cannot pass at 833 ps:
 
-- `status_reset` is built by the testbench itself with APB reset start cycles chosen for a 904 ps clock. At 833 ps
+- `status_reset` is built by the locked testbench with APB reset start cycles chosen for a 904 ps clock. At 833 ps
   its second reset ends after its third is due, so the APB domain stays in reset to the end of the run and seven
   reads never complete. No design can pass it at 833 ps.
 - The sign-off command draws mutants, counts coverage and runs the gate-level bench only when every run passes, so
-  those three checks are open too. Run on a copy of the project without `status_reset`, the bench passes the other
-  11 runs, coverage passes, the mutants meet both bars (28 of 30 and 17 of 20) and the gate-level bench passes
-  on both netlists; see
-  [doc/verification.rst](doc/verification.rst).
+  those three checks are open too.
 
-`signoff/pending` lists these four items. The sign-off verdict of run AI is therefore SIGNOFF OPEN, and
+The testbenches in `tb/renewal/` differ from the locked ones only where they depend on the period. The main
+testbench derives the `status_reset` schedule from the core period, and at 904 ps it builds the locked run line for
+line. The stack testbench makes its clocks from whole picoseconds, so it runs at 833 ps exactly. They wait for the
+lock to be renewed from them. The sign-off command cannot leave its lock check open, so until then `tb/` keeps the
+locked copies and the sign-off runs use them. With the renewed testbenches in place, in a scratch copy of release
+1.2's code, the bench passes all 12 runs at 833 ps, coverage reaches 100% of lines and 98.4% of branches, the
+mutants meet both bars (28 of 30 and 19 of 20), and the gate-level bench passes on both netlists of run AI, 24 of
+24 items. At 904 ps the 12 runs pass as before. See [doc/verification.rst](doc/verification.rst).
+
+`signoff/pending` lists the four items. The sign-off verdict of run AI is therefore SIGNOFF OPEN, and
 `signoff run --release` fails on them. [runs/grade833.rst](runs/grade833.rst) records how the block was closed at
 833 ps, and [runs/signoff.rst](runs/signoff.rst) the sign-off runs.
+
+Copies of the bank engine's selects and load enable for each entry field (run AL, commit 286849a) raised the worst
+`core_clk` setup to +30.8 ps and held every slew inside 288 ps, but the clock trunk kept only 89.7% of its wire on
+M5 and M6 against 90%, so release 1.2 keeps run AI's layout ([runs/grade833.rst](runs/grade833.rst)).
 
 To build an earlier release, check out its commit in a working tree of its own with an empty build folder and run
 `make signoff` there: release 1.1 is commit 5c9a7c0 (run AE, 904 ps, SIGNOFF PASS) and release 1.0 is commit
@@ -77,9 +87,11 @@ estimate, derated by 10%. Every run is listed in [runs/runs.rst](runs/runs.rst).
 ## Open items and limits
 
 - Release 1.2 is not signed off: `status_reset` of the locked testbench cannot pass at 833 ps, and coverage, mutants
-  and the gate-level bench wait on it (above, and `signoff/pending`).
+  and the gate-level bench wait on it (above, and `signoff/pending`). The testbenches in `tb/renewal/` pass them and
+  wait for the lock's renewal.
 - The locked stack testbench makes its clock from two equal 1 ps half periods, so it cannot run at 833 ps. The
-  stack simulation runs it at 832 and 834 ps, on either side.
+  stack simulation runs it at 832 and 834 ps, on either side, and `make renewal-benches` runs the stack
+  testbench of `tb/renewal/` at 833 ps.
 - The DRC deck runs on 36 of the die's 140 windows, as the sign-off command samples them. The other windows were
   not checked.
 - Mutants that no input can show survive: a bank's held register with its output inverted and a readout request
@@ -87,8 +99,11 @@ estimate, derated by 10%. Every run is listed in [runs/runs.rst](runs/runs.rst).
 - A stuck-at fault on the enable pin of a register file's clock gate cannot be caught by scan, because
   `test_mode` holds the gates open in test. No bench run can show a gate that opens more often than asked, which
   only the power run sees.
-- The worst pin slew is 314.7 ps at FF against 320 ps, on a bank engine's forwarding select of 66 loads driven by
-  one buffer.
+- The worst pin slew is 314.7 ps at FF and 293.5 ps at SS against 320 ps, more than 90% of the limit at both
+  corners. It is at the far end of a bank engine's write register load enable, 66 loads on one buffer, where the
+  wire sets the slew and the FF library gives the pins 26% more capacitance. The ECO stage of release 1.2 repairs
+  slew against the limit itself. Run AL's repair on the ECO stage's new global routes held both corners inside
+  288 ps, in a layout that release 1.2 does not take.
 - The register files lead the mean flop arrival by 33 to 53 ps at SS, more than the 30 ps aimed at, because each
   gate that joins a tree net slows it for the gates measured before it. The skew at SS is 71.6 ps of 80.
 - Clock gates on the bank engines' registers were tried (run AC) and dropped, because the tree builder did not
@@ -111,10 +126,11 @@ sign-off command of this machine, which judges the design against the specificat
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests, the bench cases held to the model, the four-state reset check, the stack simulation, the bench with coverage and mutants through `signoff`, the flow through placement with its own checks, the early sign-off run and the floorplan check |
+| `make ci` | The test command: model unit tests, the bench cases held to the model, the four-state reset check, the stack simulation, the renewal testbenches, the bench with coverage and mutants through `signoff`, the flow through placement with its own checks, the early sign-off run and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan flop swap and placement, each stage rerun when its inputs change |
 | `make function` | Bench, coverage and mutants on the RTL |
 | `make stack-commit` | RTL simulation of four stacked copies through broadcast COMMIT writes |
+| `make renewal-benches` | The stack simulation with the stack testbench of `tb/renewal/` at the core period, and the status window sweep that holds the `status_reset` schedule of `tb/renewal/viu_tb.sv` to the RTL's windows |
 | `make final` | Everything after placement: stitching, clock tree, routing, ECO, feedthrough flavours, final database and GDS |
 | `make views` | GDS, netlist, pin order, LEF, Liberty for SS, TT and FF in both modes, SPEF for each corner and SDC for each mode, from the final database |
 | `make signoff` | Everything, then the sign-off command, the project's own scripts and the power breakdown |
@@ -155,7 +171,7 @@ sign-off command of this machine, which judges the design against the specificat
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | Simulation model of the register file macro |
 | `model/` | Reference model, its unit tests and the case generator |
-| `tb/` | Self-checking testbench and the four-copy stack testbench |
+| `tb/` | Self-checking testbench and the four-copy stack testbench, as locked, and in `tb/renewal/` their period-following versions |
 | `tests/cases/` | Bench cases written by the generator |
 | `constraints/` | SDC by mode |
 | `flow/` | Synthesis settings and the flow's Tcl stages |
