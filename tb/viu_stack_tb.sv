@@ -1,13 +1,13 @@
 // Four-copy stack COMMIT testbench
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module viu_stack_tb;
 
   // Clocks, lines and the commit rule
   localparam int COPIES = 4;
-  localparam longint CORE_PERIOD_PS = 904;
-  localparam longint CORE_FIRST_EDGE_PS = 452;
-  localparam longint CORE_DRIVE_PS = 113;
+  parameter longint CORE_PERIOD_PS = 904;
+  localparam longint CORE_FIRST_EDGE_PS = CORE_PERIOD_PS / 2;
+  localparam longint CORE_DRIVE_PS = CORE_PERIOD_PS / 8;
   localparam longint APB_PERIOD_PS = 5000;
   localparam longint APB_DRIVE_PS = 200;
   localparam longint APB_SAMPLE_PS = 100;
@@ -17,17 +17,23 @@ module viu_stack_tb;
   localparam int LAST_COLUMN = 4095;
   localparam int LINE_PIXELS = 3840;
   localparam int RESET_CYCLES = 16;
-  localparam int FIRST_TUSER_CYCLE = 4000;
+  // Start the first line at a fixed time, which leaves room for the first set 3 us before its frame start
+  localparam longint FIRST_TUSER_PS = 3_616_000;
+  localparam int FIRST_TUSER_CYCLE = int'(FIRST_TUSER_PS / CORE_PERIOD_PS);
   localparam longint INTERVAL_PS = 2_000_000;
   localparam longint SETTLE_PS = 200_000;
   localparam int MAX_FRAMES = 40;
   localparam int MAX_SETS = 16;
   localparam logic [31:0] ID_VALUE = 32'h5649_5501;
 
-  // Every core edge falls on an even picosecond. A first APB edge at an odd picosecond, with hops of an even number
-  // of picoseconds, keeps every copy's APB edges off the core edges, so no synchronizer sample depends on the
-  // order of events within one time step.
+  // A core period that is a multiple of 4 ps puts every core edge on an even picosecond. A first APB edge at an odd
+  // picosecond, with hops of an even number of picoseconds, then keeps every copy's APB edges off the core edges, so
+  // no synchronizer sample depends on the order of events within one time step. Any other period shifts the core
+  // clock by half a picosecond, off the whole picoseconds of the APB edges, because whole-picosecond core edges
+  // cannot miss them (at 833 ps each APB edge falls 1 ps later against the core clock than the one before). edge_ps()
+  // then gives the whole picosecond just before the edge.
   localparam longint APB_FIRST_EDGE_PS = 1301;
+  localparam realtime CORE_EDGE_OFFSET_PS = (CORE_PERIOD_PS % 4 == 0) ? 0.0 : 0.5;
 
   // Split case limits
   localparam int HOLD_LIMIT = 2000;
@@ -304,12 +310,12 @@ module viu_stack_tb;
   // Drive the clocks
   initial begin
     core_clk = 0;
-    #(CORE_FIRST_EDGE_PS / 1000.0);
+    #((CORE_FIRST_EDGE_PS + CORE_EDGE_OFFSET_PS) / 1000.0);
     forever begin
       core_clk = 1;
-      #(CORE_PERIOD_PS / 2000.0);
+      #((CORE_PERIOD_PS / 2) / 1000.0);
       core_clk = 0;
-      #(CORE_PERIOD_PS / 2000.0);
+      #((CORE_PERIOD_PS - CORE_PERIOD_PS / 2) / 1000.0);
     end
   end
 
@@ -318,9 +324,9 @@ module viu_stack_tb;
     #(APB_FIRST_EDGE_PS / 1000.0);
     forever begin
       apb_pclk_in[0] = 1;
-      #(APB_PERIOD_PS / 2000.0);
+      #((APB_PERIOD_PS / 2) / 1000.0);
       apb_pclk_in[0] = 0;
-      #(APB_PERIOD_PS / 2000.0);
+      #((APB_PERIOD_PS - APB_PERIOD_PS / 2) / 1000.0);
     end
   end
 
@@ -705,6 +711,7 @@ module viu_stack_tb;
   initial begin
     logic [31:0] data;
     real         hop_ps;
+    real         release_ps;
     bit          split;
 
     // Take the delays and the negative-run select from the command line
@@ -720,6 +727,22 @@ module viu_stack_tb;
              clock_hop_ns * 1000.0, forward_lag_ns * 1000.0, return_hop_ns * 1000.0, commit_select);
     $display("viu_stack_tb: core clock %0d ps, APB clock %0d ps, %0d cycles a frame of one line", CORE_PERIOD_PS,
              APB_PERIOD_PS, LINE_CYCLES);
+
+    // Refuse a clock hop that can bring a lower copy's APB edges onto core edges
+    // Copy k's APB edges lie k clock hops after copy 0's. They stay off the core edges only for a whole hop, and
+    // for an even one when the core edges lie on even picoseconds.
+    hop_ps = clock_hop_ns * 1000.0;
+    if (hop_ps - $floor(hop_ps + 0.5) > 0.001 || $floor(hop_ps + 0.5) - hop_ps > 0.001 ||
+        (CORE_EDGE_OFFSET_PS == 0.0 && longint'($floor(hop_ps + 0.5)) % 2 != 0))
+      fail($sformatf("a clock hop of %0.1f ps can put a lower copy's APB edges on core edges", hop_ps));
+
+    // Refuse forward delays that bring the core reset release of a lower copy onto one of its core edges
+    for (int k = 1; k < COPIES; k++) begin
+      release_ps = CORE_DRIVE_PS + k * (clock_hop_ns + forward_lag_ns) * 1000.0;
+      release_ps -= CORE_PERIOD_PS * $floor(release_ps / CORE_PERIOD_PS);
+      if (release_ps < 0.05 || release_ps > CORE_PERIOD_PS - 0.05)
+        fail($sformatf("the core reset release reaches copy %0d on a core edge", k));
+    end
 
     // Start from reset values
     for (int k = 0; k < COPIES; k++) begin

@@ -401,6 +401,12 @@ module viu_tb;
   // exact number of core cycles after the release that the bench drives. Every slot of every line is empty.
   localparam int STATUS_READ_DELAY = 150;
   localparam int STATUS_READ_GAP = 30;
+  localparam int STATUS_FIRST_RESET = 200;
+  localparam int STATUS_FIRST_LENGTH = 4;
+  localparam int STATUS_NEXT_RESET = 300;
+  localparam int STATUS_FRAME_GAP = 8284;
+  localparam int STATUS_REQUEST_DELAY = 3;
+  localparam int STATUS_LENGTH_LIMIT = 20000;
 
   typedef struct {
     int cycle;
@@ -408,25 +414,113 @@ module viu_tb;
     int tuser_inside;
     int offset;
     int frame_count;
+    int release_cycle;
   } status_check_t;
 
   status_check_t status_checks[$];
   int            status_release;
 
-  task automatic build_status_reset();
-    op_t op;
-    int  read_cycle;
+  // Predict the release of an APB reset from the edges that apply_apb_resets acts on
+  function automatic longint status_assert_ps(int start);
+    longint edge_ps;
+    edge_ps = apb_phase_ps;
+    while (edge_ps < cycle_start_ps(start)) edge_ps += APB_PERIOD_PS;
+    return edge_ps;
+  endfunction
 
-    // List the resets, the tuser inside each and the tuser after its release
-    // The second and third releases fall early and late in a core cycle, at 344 and 752 ps. The copy requests of the
-    // tuser at 24 and 25 cycles then rise at the last core edge before the fifth APB edge after the release, where a
-    // fault in the status handshake shows.
-    status_checks = '{
-      '{cycle: 200, length: 4, tuser_inside: -1, offset: 24, frame_count: 1},
-      '{cycle: 523, length: 2941, tuser_inside: 8531, offset: 24, frame_count: 2},
-      '{cycle: 17094, length: 2946, tuser_inside: 25102, offset: 25, frame_count: 4},
-      '{cycle: 33692, length: 2939, tuser_inside: 41701, offset: 34, frame_count: 7}
-    };
+  function automatic void status_release_at(int start, int length, output int release_cycle, output int phase);
+    longint release_ps;
+    release_ps = status_assert_ps(start) + longint'(length) * APB_PERIOD_PS + APB_DRIVE_PS;
+    release_cycle = int'((release_ps - first_edge_ps) / period_ps) - RESET_CYCLES;
+    phase = int'(release_ps - cycle_start_ps(release_cycle));
+  endfunction
+
+  // Start a reset at least 1 ns ahead of the APB edge that asserts it
+  // The bench reads the simulation time through now_ps, which Verilator rounds to whole nanoseconds, so an edge
+  // closer than that to the start may or may not assert the reset.
+  function automatic int status_reset_start(int earliest);
+    int start;
+    start = earliest;
+    while (status_assert_ps(start) - cycle_start_ps(start) < 1000) start++;
+    return start;
+  endfunction
+
+  // Count the core edges after a release's own edge and before the fifth APB edge after it
+  function automatic int status_request_offset(int phase);
+    return (phase + 5 * APB_PERIOD_PS - APB_DRIVE_PS + period_ps - 1) / period_ps - 1 - STATUS_REQUEST_DELAY;
+  endfunction
+
+  // Count the core edges up to the sixth APB edge after a release at the start of a core cycle, and one more
+  function automatic int status_bound_offset();
+    return (6 * APB_PERIOD_PS - APB_DRIVE_PS + period_ps - 1) / period_ps + 1;
+  endfunction
+
+  function automatic void print_status_check(int number, status_check_t check, int phase);
+    $display("viu_tb: status check %0d: APB reset at cycle %0d for %0d APB cycles, tuser inside at cycle %0d,", number,
+             check.cycle, check.length, check.tuser_inside);
+    $display("viu_tb: status check %0d: release in cycle %0d at %0d ps, tuser %0d cycles after it, frame count %0d",
+             number, check.release_cycle, phase, check.offset, check.frame_count);
+  endfunction
+
+  task automatic build_status_reset();
+    op_t           op;
+    int            read_cycle;
+    status_check_t check;
+    int            frame_counts[4] = '{1, 2, 4, 7};
+    int            release_cycle;
+    int            phase;
+    int            tuser_cycle;
+    bit            found;
+
+    // Place the first reset at the minimum length with no frame start inside it
+    // Its tuser only has to follow the release, so it takes the offset that the rule below gives a release at the
+    // start of a core cycle. A release on a core edge would leave its cycle to the order of events, so the reset
+    // then moves to a later APB edge.
+    check = '{cycle: status_reset_start(STATUS_FIRST_RESET), length: STATUS_FIRST_LENGTH, tuser_inside: -1,
+              offset: status_request_offset(0), frame_count: frame_counts[0], release_cycle: 0};
+    status_release_at(check.cycle, check.length, check.release_cycle, phase);
+    while (phase == 0 && check.cycle < STATUS_FIRST_RESET + STATUS_NEXT_RESET) begin
+      check.cycle = status_reset_start(check.cycle + 1);
+      status_release_at(check.cycle, check.length, check.release_cycle, phase);
+    end
+    if (phase == 0) begin
+      fail("status check 1: every APB edge near the first reset releases it on a core edge");
+      return;
+    end
+    status_checks.push_back(check);
+    print_status_check(1, check, phase);
+
+    // Place each long reset around one frame start and find its length
+    // Each reset starts a fixed time after the last release, and its frame start comes one frame gap after the last
+    // tuser. The length is the shortest that puts the next tuser a frame gap later still and, for the second and
+    // third releases, early (before 2/5) and late (from 4/5) in a core cycle. The copy requests of their tuser then
+    // rise at the last core edge before the fifth APB edge after the release, where a fault in the status
+    // handshake shows. The fourth tuser comes a cycle after the sixth APB edge that follows its release, where every
+    // phase makes a copy.
+    for (int index = 1; index < 4; index++) begin
+      tuser_cycle = status_checks[index - 1].release_cycle + status_checks[index - 1].offset;
+      check = '{cycle: status_reset_start(status_checks[index - 1].release_cycle + STATUS_NEXT_RESET), length: 0,
+                tuser_inside: tuser_cycle + STATUS_FRAME_GAP, offset: 0, frame_count: frame_counts[index],
+                release_cycle: 0};
+      found = 0;
+      for (int length = STATUS_FIRST_LENGTH; length <= STATUS_LENGTH_LIMIT && !found; length++) begin
+        status_release_at(check.cycle, length, release_cycle, phase);
+        check.offset = (index == 3) ? status_bound_offset() : status_request_offset(phase);
+        if (phase == 0 || release_cycle + check.offset < check.tuser_inside + STATUS_FRAME_GAP) continue;
+        if (index == 1 && 5 * phase >= 2 * period_ps) continue;
+        if (index == 2 && 5 * phase < 4 * period_ps) continue;
+        check.length = length;
+        check.release_cycle = release_cycle;
+        found = 1;
+      end
+      if (!found) begin
+        fail($sformatf("status check %0d: no APB reset up to %0d cycles long releases where the run needs it",
+                       index + 1, STATUS_LENGTH_LIMIT));
+        return;
+      end
+      status_checks.push_back(check);
+      print_status_check(index + 1, check, phase);
+    end
 
     // Queue the resets and two reads of STATUS after each release
     // The second read makes sure that one of the two sees no random data from below.
@@ -461,6 +555,9 @@ module viu_tb;
     int            tuser_cycle;
     if (status_release >= status_checks.size()) return;
     check = status_checks[status_release];
+    if (cycle != check.release_cycle)
+      fail($sformatf("status check %0d released in cycle %0d, not in cycle %0d as built", status_release + 1, cycle,
+                     check.release_cycle));
     tuser_cycle = cycle + check.offset;
     stimulus[tuser_cycle][49:48] = 2'b11;
     $display("cycle %0d: status check %0d, tuser in cycle %0d, %0d cycles after the release, frame count %0d expected",
