@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/viu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model-test cases cases-check function stack-commit renewal-benches early ci signoff
+.PHONY: model-test cases cases-check function stack-commit status-window early ci signoff
 
 # Run the reference model's unit tests
 model-test:
@@ -27,16 +27,10 @@ stack-commit:
 	set -o pipefail; STACK_COMMIT_WORK=build/checks/stack_commit checks/stack_commit.sh 2>&1 \
 	  | tee build/checks/stack_commit.log
 
-# Run the period-following testbenches that wait for the lock's renewal
-# The stack testbench runs at the core period itself, and the status window sweep holds the status_reset schedule
-# of the main testbench to the windows of the RTL.
-RENEWAL_BENCH := tb/renewal/viu_tb.sv
-RENEWAL_STACK_BENCH := tb/renewal/viu_stack_tb.sv
-renewal-benches:
+# Sweep the status copy window and hold the testbench's status_reset schedule to it
+status-window:
 	@mkdir -p build/checks
-	set -o pipefail; STACK_COMMIT_BENCH=$(RENEWAL_STACK_BENCH) STACK_COMMIT_WORK=build/checks/stack_commit_renewal \
-	  checks/stack_commit.sh 2>&1 | tee build/checks/stack_commit_renewal.log
-	set -o pipefail; python3 checks/status_window.py --bench $(RENEWAL_BENCH) --work build/checks/status_window 2>&1 \
+	set -o pipefail; python3 checks/status_window.py --work build/checks/status_window 2>&1 \
 	  | tee build/checks/status_window.log
 
 # Check constraints and taps on the placed database
@@ -44,4 +38,4 @@ early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 # Run everything that continuous integration runs
-ci: model-test cases-check fourstate stack-commit renewal-benches function ci-flow early check-floorplan
+ci: model-test cases-check fourstate stack-commit status-window function ci-flow early check-floorplan

@@ -50,79 +50,45 @@ if abs(period - round(period)) > 1e-6:
 print(round(period))' "$design") \
   || fail "cannot read the core period of $design"
 
-# Choose the periods to simulate
-# A bench whose CORE_PERIOD_PS is a parameter makes its clock from whole picoseconds, and runs at the period
-# itself. The locked bench fixes the period in a localparam and makes its clock from two equal half periods at a
-# resolution of 1 ps, so an odd period would run 1 ps long while the bench places its writes and frame starts
-# with the period it was given. Within a run that error grows past the 22 ns by which the writes at the
-# synchronizer lead their frame start. That bench therefore runs from a copy that differs from it in the period
-# line only, and an odd period is simulated at the even periods on either side of it.
+# Check that the bench takes its period as a parameter
 parameter_line='^  parameter longint CORE_PERIOD_PS = [0-9]+;$'
-period_line='^  localparam longint CORE_PERIOD_PS = [0-9]+;$'
-if [ "$(grep -cE "$parameter_line" "$bench" || true)" -eq 1 ]; then
-  form=parameter
-  periods=$core_period
-else
-  form=copy
-  found=$(grep -cE "$period_line" "$bench" || true)
-  [ "$found" -eq 1 ] || fail "$bench sets CORE_PERIOD_PS in $found lines of the expected form, not exactly one"
-  if [ $((core_period % 2)) -eq 0 ]; then
-    periods=$core_period
-  else
-    periods="$((core_period - 1)) $((core_period + 1))"
-    echo "stack_commit: $bench cannot make $core_period ps, so it runs at $periods ps"
-  fi
-fi
+found=$(grep -cE "$parameter_line" "$bench" || true)
+[ "$found" -eq 1 ] || fail "$bench sets CORE_PERIOD_PS as a parameter in $found lines, not exactly one"
+period=$core_period
+echo "stack_commit: $bench with CORE_PERIOD_PS = $period"
 
-for period in $periods; do
-  # Set the period of the bench
-  if [ "$form" = parameter ]; then
-    bench_file=$bench
-    period_flag=-GCORE_PERIOD_PS=$period
-    echo "stack_commit: $bench with CORE_PERIOD_PS = $period"
-  else
-    bench_file=$work/viu_stack_tb_$period.sv
-    period_flag=
-    sed -E "s/$period_line/  localparam longint CORE_PERIOD_PS = $period;/" "$bench" > "$bench_file"
-    changed=$(diff "$bench" "$bench_file" | grep -c '^>' || true)
-    [ "$changed" -le 1 ] || fail "the bench copy differs from $bench in $changed lines"
-    echo "stack_commit: bench copy $bench_file with CORE_PERIOD_PS = $period, the only line in which it differs" \
-      "from $bench"
-  fi
+# Build the bench
+# Icarus Verilog needs about 14 s of wall time for each microsecond of four copies with running streams, about
+# 27 minutes for the 107 us of this run, so the bench is built with Verilator. Its warnings are kept in the build
+# log and named here.
+echo "stack_commit: building with Verilator at $period ps"
+start=$(date +%s)
+rm -rf "$work/obj_$period"
+# shellcheck disable=SC2086
+timeout "$build_limit" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module viu_stack_tb -GCORE_PERIOD_PS=$period -Mdir "$work/obj_$period" -o Vviu_stack_tb \
+  "$bench" $rtl "$sram_model" "$gate_model" "$work/gate_cell.v" > "$work/build_$period.log" 2>&1 \
+  && status=0 || status=$?
+[ "$status" -eq 0 ] || { grep -A4 '%Error' "$work/build_$period.log" | head -40; fail "Verilator stopped with status $status"; }
+[ -x "$work/obj_$period/Vviu_stack_tb" ] || fail "Verilator wrote no simulation"
+echo "stack_commit: built in $(( $(date +%s) - start )) s"
+grep -oE '^%Warning-[A-Z]+: [^:]+' "$work/build_$period.log" | sort | uniq -c | sed 's/^ */stack_commit: warning /' || true
 
-  # Build the bench
-  # Icarus Verilog needs about 14 s of wall time for each microsecond of four copies with running streams, about
-  # 27 minutes for the 107 us of this run, so the bench is built with Verilator. Its warnings are kept in the build
-  # log and named here.
-  echo "stack_commit: building with Verilator at $period ps"
-  start=$(date +%s)
-  rm -rf "$work/obj_$period"
-  # shellcheck disable=SC2086
-  timeout "$build_limit" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    --top-module viu_stack_tb $period_flag -Mdir "$work/obj_$period" -o Vviu_stack_tb \
-    "$bench_file" $rtl "$sram_model" "$gate_model" "$work/gate_cell.v" > "$work/build_$period.log" 2>&1 \
-    && status=0 || status=$?
-  [ "$status" -eq 0 ] || { grep -A4 '%Error' "$work/build_$period.log" | head -40; fail "Verilator stopped with status $status"; }
-  [ -x "$work/obj_$period/Vviu_stack_tb" ] || fail "Verilator wrote no simulation"
-  echo "stack_commit: built in $(( $(date +%s) - start )) s"
-  grep -oE '^%Warning-[A-Z]+: [^:]+' "$work/build_$period.log" | sort | uniq -c | sed 's/^ */stack_commit: warning /' || true
-
-  # Run it, showing its progress as it goes
-  # The plusargs are for what-if and negative runs only. The default run takes the hop delays at the upper ends of
-  # the budget and writes every COMMIT with all four select bits.
-  echo "stack_commit: running at $period ps with a limit of $run_limit s${plusargs:+, plusargs $plusargs}"
-  start=$(date +%s)
-  set +e
-  # shellcheck disable=SC2086
-  timeout "$run_limit" "$work/obj_$period/Vviu_stack_tb" $plusargs 2>&1 | tee "$work/run_$period.log"
-  status=${PIPESTATUS[0]}
-  set -e
-  echo "stack_commit: simulation took $(( $(date +%s) - start )) s"
-  [ "$status" -ne 124 ] || fail "the simulation at $period ps did not end within $run_limit s"
-  [ "$status" -eq 0 ] || fail "the simulation at $period ps stopped with status $status"
-  grep -q -E '^(ERROR|FAIL)' "$work/run_$period.log" && fail "the simulation at $period ps reported a failure"
-  grep -q "^viu_stack_tb: core clock $period ps," "$work/run_$period.log" \
-    || fail "the bench did not report a core clock of $period ps"
-  grep -q '^STACK COMMIT PASS$' "$work/run_$period.log" || fail "the simulation at $period ps gave no pass"
-done
+# Run it, showing its progress as it goes
+# The plusargs are for what-if and negative runs only. The default run takes the hop delays at the upper ends of
+# the budget and writes every COMMIT with all four select bits.
+echo "stack_commit: running at $period ps with a limit of $run_limit s${plusargs:+, plusargs $plusargs}"
+start=$(date +%s)
+set +e
+# shellcheck disable=SC2086
+timeout "$run_limit" "$work/obj_$period/Vviu_stack_tb" $plusargs 2>&1 | tee "$work/run_$period.log"
+status=${PIPESTATUS[0]}
+set -e
+echo "stack_commit: simulation took $(( $(date +%s) - start )) s"
+[ "$status" -ne 124 ] || fail "the simulation at $period ps did not end within $run_limit s"
+[ "$status" -eq 0 ] || fail "the simulation at $period ps stopped with status $status"
+grep -q -E '^(ERROR|FAIL)' "$work/run_$period.log" && fail "the simulation at $period ps reported a failure"
+grep -q "^viu_stack_tb: core clock $period ps," "$work/run_$period.log" \
+  || fail "the bench did not report a core clock of $period ps"
+grep -q '^STACK COMMIT PASS$' "$work/run_$period.log" || fail "the simulation at $period ps gave no pass"
 echo "STACK COMMIT PASS"

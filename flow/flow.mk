@@ -229,13 +229,16 @@ $(FLOW_BUILD)/6_final_%.sdc: $(FLOW_BUILD)/6_final_SS.spef flow/scripts/mode_sdc
 	set -o pipefail; SDC_MODE=$* $(OPENROAD_RUN) flow/scripts/mode_sdc.tcl 2>&1 | tee $(FLOW_LOGS)/sdc_$*.log
 
 # Rebuild every view from a clean checkout and sign off
-# The sign-off run takes hours, so it runs in the background with its own log.
+# The sign-off run takes hours, so it runs in the background with its own log. The RTL stack simulation and the
+# status window sweep follow it, so that one run gives every result of a release.
 signoff: $(FLOW_BUILD)/6_final.gds views
 	@mkdir -p build/signoff
 	@set -o pipefail; status=0; \
 	signoff run signoff/viu.toml --out build/signoff/viu 2>&1 | tee build/signoff_viu.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	$(MAKE) --no-print-directory stack-commit || status=1; \
+	$(MAKE) --no-print-directory status-window || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
