@@ -234,7 +234,7 @@ skew budgets at 833 ps, and found no fault in them. The two cases below were in 
      - Floorplan check in CI
 
 
-The testbenches that follow the core period, in ``tb/renewal/``, and the per-field copies of the bank engine's
+The testbenches that follow the core period, and the per-field copies of the bank engine's
 selects that run AL tried and release 1.2 does not take, were reviewed by a reviewer who had the requirements, the
 plan and the changes. The reviewer ran the ``status_reset`` run at every integer core
 period from 800 to 1,000 ps with probes on its resets, reads and copy requests, timed every core and APB edge of the
@@ -260,24 +260,27 @@ differed.
      - medium
      - The offset counts the core edges to the sixth APB edge after a release at the start of a core cycle, and
        one more. It is unchanged at 904 ps (34) and 833 ps (37)
-     - The status window sweep at 800, 833, 834, 904 and 950 ps
+     - The status window sweep at 800, 833, 834, 904 and 950 ps. Closed: ``status_reset`` and the sweep pass at
+       833 ps in run AM
    * - H-4
      - At 833 ps the third check expects no copy for a ``tuser`` 27 cycles after the release, where the interface
        description allowed either outcome from 27 cycles on
      - medium
      - The description now says no copy up to 29 cycles, from the sweep's least of 30 over five release delays
        and 20 phases
-     - ``make renewal-benches``
+     - The status window sweep (``make status-window``). Closed: it passes at 833 ps in run AM
    * - H-5
      - With ``+apb_phase_ps=2630`` at 833 ps the first release fell on a core edge, in cycle 228 against the 229
        that the testbench had built, and the run failed on its own check
      - low
      - A first release on a core edge moves to a later APB edge. At 1,000 ps, where every release is on a core
        edge, the run fails and says why
-     - ``status_reset`` with ``+apb_phase_ps=2630``
+     - ``status_reset`` with ``+apb_phase_ps=2630``. Closed: the testbench of run AM passes it at 833 ps, with the
+       first release moved to cycle 235
    * - H-6
      - At 904 ps ``+clock_hop_ps=151`` put copy 1's APB edges on core edges, and the stack simulation passed
      - low
      - The stack testbench refuses a clock hop that is not whole, or not even when the core edges lie on even
        picoseconds
-     - The stack simulation of ``tb/renewal/`` with ``+clock_hop_ps=151`` at 904 ps
+     - The stack simulation with ``+clock_hop_ps=151`` at 904 ps. Closed: the stack testbench of run AM refuses
+       it

@@ -4,8 +4,8 @@ Integration notes
 You place four copies of ``viu`` in a column, north to south, so that each copy's south APB pins abut the north
 pins of the copy below. Every forward APB pin on the north edge has its twin on the south edge at the same x, and
 every return pin on the south edge has its twin on the north edge, so the copies connect by abutment with no
-wiring of your own. The figures on this page come from run AI, the release build of release 1.2, and the table in
-Figures of run AI collects them.
+wiring of your own. The figures on this page come from run AM, the release run of release 1.2, and the table in
+Figures of run AM collects them.
 
 Release 1.2 runs ``core_clk`` at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps. Its outline,
 every pin's position and layer, the 280-cycle latency, the throughput of one pixel every two cycles, the port
@@ -83,8 +83,8 @@ to 150 ps later against its register clock than copy 0 does. Each copy is signed
 keeps the hold of every copy at least that of copy 0. The design plan derives this window in its section APB
 feedthroughs.
 
-The four-copy stack timing of run AI, from flat netlists with the port wires joined at each abutment, meets setup
-and hold at SS and FF. The table in Figures of run AI gives the lag at each copy, the worst request hold and the
+The four-copy stack timing of run AM, from flat netlists with the port wires joined at each abutment, meets setup
+and hold at SS and FF. The table in Figures of run AM gives the lag at each copy, the worst request hold and the
 slack of the bottom copy's read path. That timing clocks the master at copy 0's APB registers and leaves out your
 wiring between copy 0 and the master, which must fit in the read path's slack.
 
@@ -118,7 +118,7 @@ its registers, so you balance ``core_clk`` to the block's insertion delay. The s
 tree to their four ``core_clk`` pins alike. The Liberty views carry the clock tree path of each corner for
 your timer.
 
-.. list-table:: Core clock in run AI
+.. list-table:: Core clock in run AM
    :header-rows: 1
 
    * - Corner
@@ -192,7 +192,7 @@ Power
 The block has one power pin, ``VDD``, and one ground pin, ``VSS``. Each is a set of straps on M9, running north
 to south, and on M8, running east to west over the block's M6 straps.
 
-.. list-table:: Supply pins in the abstract of run AI
+.. list-table:: Supply pins in the abstract of run AM
    :header-rows: 1
 
    * - Pin
@@ -208,14 +208,14 @@ to south, and on M8, running east to west over the block's M6 straps.
 The straps of the two nets alternate, 5.4 um apart on M9 and 2.7 um apart on M8.
 
 M7 belongs to the chip. The block's only M7 shapes are the landing pads of the via stacks that join its M6 straps
-to M8 and M9, and the abstract blocks M7 at those pads alone. The abstract of run AI has 413 pads of 0.63 by 0.26
+to M8 and M9, and the abstract blocks M7 at those pads alone. The abstract of run AM has 413 pads of 0.63 by 0.26
 um. The pads stand in 25 columns under the M9 straps, 5.4 um apart, so your M7 wiring can cross the block between
 the columns.
 
 The block's static drop is analysed with ideal supplies on its M9 pin shapes and with each register file taken
-at 2.0 mW. The specification allows 2% per rail, and run AI gives 0.81% on ``VSS`` and 0.88% on ``VDD``. The drop
+at 2.0 mW. The specification allows 2% per rail, and run AM gives 0.81% on ``VSS`` and 0.88% on ``VDD``. The drop
 of your grid, from the chip's supply to the block's pins, adds to the block's own at every cell. You budget your
-part either as the rest of the 2%, which is 1.19% on ``VSS`` and 1.12% on ``VDD`` for run AI, or within the limit
+part either as the rest of the 2%, which is 1.19% on ``VSS`` and 1.12% on ``VDD`` for run AM, or within the limit
 that your own level sets for its grid. Connect every M9 strap of each copy, because the analysis feeds them all.
 
 Scan
@@ -223,7 +223,7 @@ Scan
 
 Each copy has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. Chains 0 to 6 hold
 core flops and shift on ``core_clk``. Chain 7 holds the APB flops and shifts on ``apb_pclk_in``, so no chain
-crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run AI gives the length of
+crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run AM gives the length of
 each chain and which chains invert. A chain inverts when ``scan_out[k]`` gives the complement of the bit that
 entered ``scan_in[k]``.
 
@@ -302,7 +302,7 @@ combinational arc from ``apb_pclk_in`` to ``apb_pclk_out``, so your timer can fo
 
 ``make check-liberty-agree`` compares every arc of the six views with the same path on the routed block, timed
 with the sign-off extraction of that corner and the constraints of that mode, and requires them to agree within 10 ps or 3%, whichever is larger.
-The table in Figures of run AI gives the largest difference at each corner.
+The table in Figures of run AM gives the largest difference at each corner.
 
 The register file, ``fakeregfile_64x64``, has a typical Liberty view only. The block reads that view at SS and FF
 as well, and at every corner it takes a derate of its own in place of the 5% of every other cell. Its early and
@@ -312,17 +312,17 @@ block's power and static drop, which include the register files' power. No arc o
 ends at a register file, so the views use no register file timing, but the core slack behind them is an
 estimate.
 
-Figures of run AI
+Figures of run AM
 -----------------
 
-The run record Release sign-off, section Release 1.2, describes the run. Figures marked as estimates include the register file.
+The run record Release sign-off, section Release 1.2 (run AM), describes the run. Figures marked as estimates include the register file.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run AI
+     - Run AM
      - Source
    * - ``apb_pclk_in`` to ``apb_pclk_out`` at SS
      - 150 ps

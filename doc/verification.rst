@@ -62,15 +62,8 @@ output beat leaves while the core is in reset. The workload run prints ``FIGURE 
 The status_reset schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The locked testbench in ``tb/`` builds the ``status_reset`` run from a table of cycles chosen for 904 ps. At 833 ps
-its second reset ends after its third is due, at cycle 18,180 against 17,094, so the APB domain stays in reset to
-the end of the run and seven accesses never complete. No design can pass it at 833 ps. The testbench in
-``tb/renewal/`` differs from the locked one only where the run depends on the period, and it waits for the lock to
-be renewed from it. The sign-off command cannot leave its lock check open, so the sign-off runs keep the locked
-testbench until then.
-
-The testbench in ``tb/renewal/`` builds the ``status_reset`` run from the core period and the APB period, so that it
-has the same meaning at every speed grade. The first APB reset starts at cycle 200 and lasts the minimum of 4 APB cycles, with no
+The testbench builds the ``status_reset`` run from the core period and the APB period, so that it has the same
+meaning at every speed grade. The first APB reset starts at cycle 200 and lasts the minimum of 4 APB cycles, with no
 frame start inside it. Each later reset starts 300 cycles after the last release, at least 1 ns ahead of the APB
 edge that asserts it, and holds one frame start 8,284 cycles after the last ``tuser``. Its length is the shortest
 that puts the next ``tuser`` another 8,284 cycles later. The second release must also fall before 2/5 of a core
@@ -81,7 +74,7 @@ follows it, counted for a release at the start of a core cycle, where every phas
 that would fall on a core edge moves to a later APB edge. The testbench checks at each release that it came in the
 cycle that it built, and fails a period at which it cannot place a release (at 1,000 ps, where the APB period is
 exactly five core periods, every release falls on a core edge). It prints its schedule at the start of the run. At
-904 ps the whole log of the run equals that of the locked testbench, apart from these lines:
+904 ps it prints:
 
 .. code-block:: text
 
@@ -113,8 +106,8 @@ The status copy windows come from a sweep of the RTL that you can repeat for any
 
 .. code-block:: sh
 
-   make renewal-benches                                 # at the period of design.json, in CI
-   python3 checks/status_window.py --bench tb/renewal/viu_tb.sv --period-ps 904 --release-delays 100,200,1000,2500,4000
+   make status-window                                   # at the period of design.json, in CI
+   python3 checks/status_window.py --period-ps 904 --release-delays 100,200,1000,2500,4000
 
 The sweep builds a small testbench (``checks/status_window_tb.sv``) on the design and on two copies of the RTL with
 one fault each in the status handshake. ``load_before_acknowledge`` lets the core offer a copy before the last
@@ -239,32 +232,17 @@ You can change the delays and the select of the ``COMMIT`` write with plusargs i
 ``+commit_select=7`` the write leaves out copy 3, and the run fails on every case because copy 3 never loads a
 set.
 
-The locked stack testbench fixes its core period in a constant and makes its clock from two equal half periods at a
-resolution of 1 ps, so an odd period runs 1 ps long while the testbench places its writes with the period it was
-given. At 833 ps the error outgrows the 22 ns margin of the cases at the synchronizer. ``make stack-commit``
-therefore builds it from copies in its work folder that differ from it in the period line only, at the even
-periods on either side of an odd one (832 and 834 ps for 833 ps). The stack testbench in ``tb/renewal/`` takes the
-period as the parameter ``CORE_PERIOD_PS``. Each clock's high half is the period halved and rounded down, and its
-low half the rest, so every period of whole picoseconds runs exactly, and a period that is not a multiple of 4 ps
-shifts the core clock by half a picosecond, which keeps every APB edge off every core edge. ``make renewal-benches``
-runs it at the period itself. At 904 ps its log equals that of the locked testbench apart from Verilator's own
-report lines, and it fails with ``+commit_select=7`` at 833 and 904 ps. The table above is its run at 833 ps.
+The stack testbench takes the core period as the parameter ``CORE_PERIOD_PS``, which ``make stack-commit`` sets
+from ``design.json``. Each clock's high half is the period halved and rounded down, and its low half the rest, so
+every period of whole picoseconds runs exactly. A period that is not a multiple of 4 ps shifts the core clock by
+half a picosecond, which keeps every APB edge off every core edge. The testbench refuses a core reset release on a
+core edge and a clock hop that it cannot make exactly.
 
 Results
 -------
 
-Release 1.2 runs the bench at the 833 ps of ``design.json``. In its release sign-off run (run AI), 11 of the 12 runs
-pass on the RTL. ``status_reset`` fails, because the locked testbench builds that run with APB reset start cycles
-chosen for 904 ps, and at 833 ps its second reset ends after its third is due. The sign-off command counts
-coverage, draws mutants and runs the gate-level bench only when every run passes, so those checks are open as well,
-and the gate-level bench shows the same single failure on both netlists (22 of 24 items pass). The final netlist of
-run AI is proved equal to the synthesized one and matches the RTL, the workload gives 2.0 cycles per output pixel
-and a latency of 280 cycles, the scan shift simulation passes on all eight chains of the final netlist, and the
-four-state check passes on the RTL. The stack simulation of the locked stack testbench passes at 832 and 834 ps.
-
-The sign-off command, run with ``--only`` and an output folder of its own on a scratch copy of the project in which
-the two testbenches of ``tb/renewal/`` replace the locked ones and ``signoff/pending`` is empty, gave these results
-on release 1.2's RTL at 833 ps:
+Release 1.2 runs the bench at the 833 ps of ``design.json``. Its release sign-off run (run AM, commit e243b35) gave
+these results:
 
 .. list-table::
    :header-rows: 1
@@ -276,14 +254,24 @@ on release 1.2's RTL at 833 ps:
    * - ``coverage``
      - pass, 100% of 525 lines, 98.4% of 188 branches
    * - ``mutants``
-     - pass, 28 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14)
+     - pass, 28 of 30 over all modules (bar 85%) and 19 of 20 in control logic (bar 70%)
    * - ``gatesim``
-     - pass, 24 of 24 items on the synthesized and final netlists of run AI, from three random starts and all ones
+     - pass, 24 of 24 items on the synthesized and final netlists, from three random starts and all ones
+   * - ``equiv``
+     - pass, the final netlist equals the synthesized one and matches the RTL
+   * - Scan shift simulation
+     - pass on all eight chains of the final netlist
+   * - Four-state check
+     - pass on the RTL at 833 ps
+   * - Stack simulation
+     - pass at 833 ps, the cases in the table above
+   * - Status window sweep
+     - pass at 833 ps, the figures in the table above
 
 The mutant survivors are a bank's held green register inverted and a readout request register reset to 1, both
-in the table below, and a normalizer sum bit stuck at 0 that is never 1. The same scratch copy with ``period_ns``
-set to 0.904 and its cases regenerated passes all 12 runs. ``make renewal-benches`` passes at 833 ps, and its stack
-simulation fails, as it should, with ``+commit_select=7``.
+in the table below, and a normalizer sum bit stuck at 0 that is never 1. With ``period_ns`` set to 0.904 in a
+scratch copy, and its cases regenerated, the bench passes all 12 runs and the stack simulation passes. The stack
+simulation fails, as it should, with ``+commit_select=7`` at 833 and 904 ps.
 
 The RTL of release 1.0 was frozen at commit fe61571. Release 1.1 adds the register file clock gates and release 1.2
 its retiming, which the plan lists among its changes after the freeze. In the release sign-off run of release 1.1

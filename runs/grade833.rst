@@ -145,8 +145,8 @@ SLVT swaps took to +9.5 ps, and hold at +5.7 ps:
    After 0 hold swaps: setup 9.5 ps, hold 5.7 ps
 
 The clock trunk came out at 91.7% on M5 and M6 (263 um below M5). The sign-off run passed every check but
-``record``, which held release 1.1's figures, and the four items that wait on the locked testbench's
-``status_reset`` run. ``OWN CHECKS PASS``. The worst ``core_clk`` path at SS now starts at a bank engine's
+``record``, which held release 1.1's figures, and the four items that waited on the testbench's
+``status_reset`` run of that time. ``OWN CHECKS PASS``. The worst ``core_clk`` path at SS now starts at a bank engine's
 registered forwarding select, a single-drive scan flop whose QN carries 19 fF, and runs through the depth test into
 the merge register:
 
@@ -159,9 +159,10 @@ the merge register:
        49   43.5903    0.0948    0.0474    0.8720 v view1_bank[3].u_bank/place1467/Y (BUFx5_ASAP7_75t_L)
                                            0.0095   slack (MET)
 
-Run AI, the release run of release 1.2, built commit 5cf5d4f from a clean checkout with an empty build folder and
-the locked limits beside it. Its stages up to the route equal run AG's, and its ECO stage, final netlist and every
-sign-off figure equal run AH's (see ``signoff.rst``).
+Run AI built commit 5cf5d4f from a clean checkout with an empty build folder and the locked limits beside it. Its
+stages up to the route equal run AG's, and its ECO stage, final netlist and every sign-off figure equal run AH's.
+Run AM, the release run of release 1.2, built commit e243b35, which has the same RTL and flow and the renewed
+testbenches, and repeated every layout figure of run AI with SIGNOFF PASS (the run record Release sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +195,18 @@ sign-off figure equal run AH's (see ``signoff.rst``).
      - 39,874, 23.7%
      - 38,998, 26.1%
      - 39,057, 26.1%
+
+The testbench at 833 ps
+-----------------------
+
+Up to run AL the testbench built the ``status_reset`` run from a table of cycles chosen for 904 ps, with APB resets
+from cycles 200, 523, 17,094 and 33,692 for 4, 2,941, 2,946 and 2,939 APB cycles. At 833 ps the second reset ended
+at cycle 18,180, after the third was due at 17,094, so the APB domain stayed in reset to the end of the run and
+seven reads of ``STATUS`` never completed. Runs AG to AL therefore failed that run on the RTL, and coverage, mutants
+and the gate-level bench, which wait for every run to pass, stayed open with it. The stack testbench made its core
+clock from two equal half periods at a resolution of 1 ps, so those runs simulated the stack at 832 and 834 ps. The
+testbench now derives the ``status_reset`` schedule from both periods and builds the same table at 904 ps
+(Verification, section The status_reset schedule), and the stack testbench runs at 833 ps itself.
 
 Per-field copies of the bank engine's selects (runs AJ to AL)
 -------------------------------------------------------------

@@ -156,7 +156,8 @@ Release 1.2
 -----------
 
 The sign-off power run of release 1.2 (run AI) gives 50.83 mW at 833 ps, against the estimate of 50.6 mW and the
-target of 62 mW, and ``runs/power/breakdown_AI.txt`` holds its breakdown.
+target of 62 mW, and ``runs/power/breakdown_AI.txt`` holds its breakdown. The release run, run AM, gave the same
+50.83 mW and a breakdown equal to that file byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -414,6 +414,17 @@ area without the register files.
      - 5,436 without the register files
      - 40,392 placed
      - :doc:`grade833`
+   * - AM
+     - Release 1.2 signed off: clean build of e243b35 (the RTL and flow of 5cf5d4f, the renewed testbenches),
+       ``make signoff``: SIGNOFF PASS, the release bars pass, then ``--record``. Every layout figure equals run AI's
+     - +9.5 (core_clk); window +4.8 at SS
+     - 0
+     - +5.7 (core_clk, FF); window +1.3 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,317 without the register files (59.7% with them)
+     - 39,057 placed
+     - :doc:`signoff`, :doc:`grade833`, :doc:`power`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

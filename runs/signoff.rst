@@ -2,11 +2,123 @@ Release sign-off
 ================
 
 Each release is built by ``make signoff`` on a clean checkout of its commit, with an empty build folder and
-the locked limits beside it, so that the lock check applies. Releases 1.0 and 1.1 are signed off. Release 1.2 is
-not, because one run of the locked testbench cannot pass at its 833 ps clock.
+the locked limits beside it, so that the lock check applies. Releases 1.0, 1.1 and 1.2 are signed off.
 
-Release 1.2 (run AI)
+Release 1.2 (run AM)
 --------------------
+
+Run AM built commit e243b35 from a clean checkout, with an empty build folder and the locked limits beside it. The
+RTL, constraints and flow stages of e243b35 equal those of 5cf5d4f, and its testbench and stack testbench are the
+ones that derive their timing from the core period. ``make signoff`` rebuilt the block from synthesis to GDS and
+the hand-off views at 833 ps, ran the sign-off command, the project's own scripts, the power breakdown, the stack
+simulation and the status window sweep. It started at 17:00:21 and ended at 18:43:18 on one machine at 8 threads,
+1 hour 43 minutes in all. Every check passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS viu: 30 passed; not applicable: frozen, antenna, levels, faults
+   OWN CHECKS PASS
+   STACK COMMIT PASS
+   STATUS WINDOW PASS
+
+``signoff run signoff/viu.toml --release`` on the same build then gave the same verdict, with ``rebuilt`` passing
+and ``signoff/pending`` empty, and ``--record`` wrote the same 15 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed
+   SIGNOFF PASS viu: 30 passed; not applicable: frozen, antenna, levels, faults
+   figures: bench_latency_cycles=280 bench_cycles_per_pixel=2 synth_cells=36865 die_area_um2=12820
+            core_area_um2=12189 cell_area_um2=5316.7 wire_length_um=1.8034e+05 power_mw=50.829 period_ns=0.833
+            setup_slack_ns=0.004778 hold_slack_ns=0.001317
+
+At 833 ps the bench passes all 12 runs, coverage reaches 100% of 525 lines and 98.4% of 188 branches, and the
+mutants meet both bars, 28 of 30 over all modules (bar 85%) and 19 of 20 in control logic (bar 70%). The gate-level
+bench passes on the synthesized and final netlists from three random starts and from all ones. The survivors are
+listed under Known weaknesses in the verification notes.
+
+The flow repeats exactly at 8 threads, so every stage of run AM equals run AI's. The synthesized netlist, the final
+netlist, the LEF and the six Liberty views are byte-identical. The GDS differs only in its time stamps: KLayout's
+``LayoutDiff`` found no difference in its cells, layers or shapes against run AI's. The layout picture in ``runs/final`` is
+the same file. Every figure of the sign-off command and of the own scripts equals run AI's, except where the
+testbench changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AI
+     - Run AM
+   * - core_clk setup at SS, TT, FF (ps)
+     - +9.5, +181.2, +240.7
+     - +9.5, +181.2, +240.7
+   * - core_clk hold at FF, TT, SS (ps)
+     - +5.7, +10.3, +12.9
+     - +5.7, +10.3, +12.9
+   * - APB window, setup at SS and hold at FF (ps)
+     - +4.8, +1.3
+     - +4.8, +1.3
+   * - Worst slew at SS, FF (ps), limit 320
+     - 293.5, 314.7
+     - 293.5, 314.7
+   * - Insertion and skew at SS (ps)
+     - 226.8 to 298.4, 71.6
+     - 226.8 to 298.4, 71.6
+   * - Insertion and skew at TT (ps)
+     - 163.4 to 223.3, 59.9
+     - 163.4 to 223.3, 59.9
+   * - Insertion and skew at FF (ps)
+     - 129.1 to 182.8, 53.7
+     - 129.1 to 182.8, 53.7
+   * - Power on the workload at TT (mW)
+     - 50.83
+     - 50.83
+   * - Static drop VSS, VDD
+     - 0.81%, 0.88%
+     - 0.81%, 0.88%
+   * - SLVT share
+     - 26.1%
+     - 26.1%
+   * - Clock trunk on M5 and M6
+     - 91.7%
+     - 91.7%
+   * - Liberty against the routed block at SS, TT, FF (ps)
+     - 3.8, 4.2, 4.4
+     - 3.8, 4.2, 4.4
+   * - Cells synthesized, placed
+     - 36,865, 39,057
+     - 36,865, 39,057
+   * - Return chain, clock feedthrough at SS (ps)
+     - 255.1, 43.8
+     - 255.1, 43.8
+   * - Stack lag at copy 3, SS and FF (ps)
+     - 70.0 to 142.2, 28.6 to 74.4
+     - 70.0 to 142.2, 28.6 to 74.4
+   * - Bench runs passing on the RTL
+     - 11 of 12
+     - 12 of 12
+   * - Coverage, mutants, gate-level bench
+     - open
+     - pass
+   * - Shortest core reset in a bench run (share of the run)
+     - 0.0696%
+     - 0.0645%
+
+The last three rows moved with the testbench. ``status_reset`` now passes at 833 ps, so coverage, mutants and the
+gate-level bench run. The renewed ``status_reset`` run is longer at 833 ps than the earlier one, so the core reset
+of the shortest run takes a smaller share of it. Two own scripts ran differently from run AI without a different
+result. The four-state reset check now takes the period of ``design.json`` and ran its clock at 833 ps, where run AI
+ran it at 904 ps, and the stack simulation ran the stack testbench at 833 ps itself, where run AI ran the earlier
+testbench at 832 and 834 ps.
+
+Release 1.2, first release run (run AI)
+---------------------------------------
 
 Run AI built commit 5cf5d4f from a clean checkout, with an empty build folder and the locked limits beside it. It
 rebuilt the block from synthesis to GDS and the hand-off views at 833 ps, ran the sign-off command and then the
@@ -36,9 +148,9 @@ power, drop, DRC and LVS check passed, and every own script passed (``OWN CHECKS
            fail synth_cells: 36865, recorded as 36056 (within 721)
    SIGNOFF FAIL viu (not signed off): 25 passed; failed: record; open: bench, coverage, mutants, gatesim
 
-The four open items are the rows of ``signoff/pending``. The locked testbench builds its ``status_reset`` run
-with APB reset start cycles chosen for 904 ps, and at 833 ps its second reset ends after its third is due, so the
-APB domain stays in reset to the end of the run. Coverage, mutants and the gate-level bench need every run to pass.
+The four open items were the rows of ``signoff/pending`` at the time. The testbench then built its
+``status_reset`` run with APB reset start cycles chosen for 904 ps, and at 833 ps its second reset ended after its
+third was due, so the APB domain stayed in reset to the end of the run. Coverage, mutants and the gate-level bench need every run to pass.
 ``signoff run signoff/viu.toml --release`` on the same build then failed, as it must with items open:
 
 .. code-block:: text
@@ -86,28 +198,8 @@ figure that includes it is an estimate.
    * - Liberty against the routed block, both modes
      - Pass, within 3.8, 4.2 and 4.4 ps at SS, TT and FF
 
-Release 1.2 with the renewed testbenches
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The testbenches in ``tb/renewal/`` follow the core period, and the lock check fails while they stand at the locked
-paths, which the sign-off command cannot leave open. They were run in scratch copies of the project with the two
-files copied over the locked ones and an empty ``signoff/pending``, each with an output folder of its own:
-
-.. code-block:: text
-
-   signoff run signoff/viu.toml --only design,bench,coverage,mutants --out ...   (release 1.2's RTL, 833 ps)
-   PASS  design       14 of 14 items passed
-   PASS  bench        16 of 16 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   signoff run signoff/viu.toml --only gatesim --out ...   (the netlists of run AI)
-   PASS  gatesim      24 of 24 items passed
-   signoff run signoff/viu.toml --only design,bench --out ...   (period_ns 0.904, cases regenerated)
-   PASS  design       14 of 14 items passed
-   PASS  bench        16 of 16 items passed
-
-These runs do not sign anything off. Release 1.2 is signed off once the lock holds the two testbenches and one
-``make signoff`` on a clean checkout gives SIGNOFF PASS.
+Run AI was not signed off, because the testbench of that time could not pass ``status_reset`` at 833 ps (the run
+record Release 1.2 at 833 ps, section The testbench at 833 ps). Run AM repeats it with the renewed testbench.
 
 Release 1.1 (run AE)
 --------------------

@@ -9,46 +9,24 @@ slave on its own clock holds the configuration. The chip stacks four copies nort
 
 <img src="runs/final/layout.png" width="420" alt="Routed block">
 
-Release 1.2 is the code of commit 5cf5d4f. The core period is set once, as the core clock's `period_ns` in
-`design.json` (0.833), and the constraints of both modes, synthesis, the flow, the views and the bench read it.
-`make signoff` on a clean checkout of 5cf5d4f, with an empty build folder and the locked limits beside it (run AI),
-rebuilt the block from synthesis to GDS and the hand-off views. Every timing, layout, power, drop, DRC and LVS check
-of the sign-off command passed at 833 ps, and so did every one of the project's own scripts. **Release 1.2 is not
-signed off**, because one run of the locked testbench cannot pass at 833 ps:
+Release 1.2 is signed off. Its code is commit e243b35, whose RTL, constraints and flow equal those of 5cf5d4f. The
+core period is set once, as the core clock's `period_ns` in `design.json` (0.833), and the constraints of both
+modes, synthesis, the flow, the views and both testbenches read it. `make signoff` on a clean checkout of e243b35,
+with an empty build folder and the locked limits beside it (run AM), rebuilt the block from synthesis to GDS and the
+hand-off views and gave SIGNOFF PASS, with every one of the project's own scripts passing. `signoff run --release`
+passed on the same build, and `signoff/pending` is empty. [runs/signoff.rst](runs/signoff.rst) records the run,
+and [runs/grade833.rst](runs/grade833.rst) how the block was closed at 833 ps.
 
-- `status_reset` is built by the locked testbench with APB reset start cycles chosen for a 904 ps clock. At 833 ps
-  its second reset ends after its third is due, so the APB domain stays in reset to the end of the run and seven
-  reads never complete. No design can pass it at 833 ps.
-- The sign-off command draws mutants, counts coverage and runs the gate-level bench only when every run passes, so
-  those three checks are open too.
-
-The testbenches in `tb/renewal/` differ from the locked ones only where they depend on the period. The main
-testbench derives the `status_reset` schedule from the core period, and at 904 ps it builds the locked run line for
-line. The stack testbench makes its clocks from whole picoseconds, so it runs at 833 ps exactly. They wait for the
-lock to be renewed from them. The sign-off command cannot leave its lock check open, so until then `tb/` keeps the
-locked copies and the sign-off runs use them. With the renewed testbenches in place, in a scratch copy of release
-1.2's code, the bench passes all 12 runs at 833 ps, coverage reaches 100% of lines and 98.4% of branches, the
-mutants meet both bars (28 of 30 and 19 of 20), and the gate-level bench passes on both netlists of run AI, 24 of
-24 items. At 904 ps the 12 runs pass as before. See [doc/verification.rst](doc/verification.rst).
-
-`signoff/pending` lists the four items. The sign-off verdict of run AI is therefore SIGNOFF OPEN, and
-`signoff run --release` fails on them. [runs/grade833.rst](runs/grade833.rst) records how the block was closed at
-833 ps, and [runs/signoff.rst](runs/signoff.rst) the sign-off runs.
-
-Copies of the bank engine's selects and load enable for each entry field (run AL, commit 286849a) raised the worst
-`core_clk` setup to +30.8 ps and held every slew inside 288 ps, but the clock trunk kept only 89.7% of its wire on
-M5 and M6 against 90%, so release 1.2 keeps run AI's layout ([runs/grade833.rst](runs/grade833.rst)).
-
-To build an earlier release, check out its commit in a working tree of its own with an empty build folder and run
-`make signoff` there: release 1.1 is commit 5c9a7c0 (run AE, 904 ps, SIGNOFF PASS) and release 1.0 is commit
-2b90624 (run AA, 904 ps, SIGNOFF PASS).
+To build a release, check out its commit in a working tree of its own with an empty build folder and run
+`make signoff` there: release 1.2 is commit e243b35 (run AM, 833 ps, SIGNOFF PASS), release 1.1 is commit
+5c9a7c0 (run AE, 904 ps, SIGNOFF PASS) and release 1.0 is commit 2b90624 (run AA, 904 ps, SIGNOFF PASS).
 
 ## Targets and results
 
-Release 1.2's figures come from run AI on commit 5cf5d4f, and release 1.1's from run AE on commit 98f5660. Slacks
+Release 1.2's figures come from run AM on commit e243b35, and release 1.1's from run AE on commit 98f5660. Slacks
 are the sign-off command's, in `func` with OCV and the specification's uncertainty.
 
-| Target | Specification | Release 1.1 (run AE) | Release 1.2 (run AI) | Source |
+| Target | Specification | Release 1.1 (run AE) | Release 1.2 (run AM) | Source |
 |---|---|---|---|---|
 | Core period | 904 ps | 904 ps | 833 ps | `design.json`, sign-off `sdc` |
 | core_clk setup | at least 0 at SS | +7.5 ps SS | +9.5 ps SS, +181.2 ps TT, +240.7 ps FF | sign-off `slack` |
@@ -76,7 +54,7 @@ are the sign-off command's, in `func` with OCV and the specification's uncertain
 
 Power by class at TT on the workload, in mW (release 1.1, release 1.2): register files from Liberty 14.47, 15.54;
 register files as fixed in the limits 16.00, 16.00; registers 6.83, 7.50; clock tree 5.35, 5.90; clock gates 0.11,
-0.13; combinational logic 5.30, 5.77. The worst `core_clk` path of run AI at SS runs from a bank engine's
+0.13; combinational logic 5.30, 5.77. The worst `core_clk` path of run AM at SS runs from a bank engine's
 registered forwarding select (a single-drive scan flop with 19 fF of load) through the depth test into the merge
 register, at +9.5 ps after the ECO stage's swaps. Register file reads into the merge had about +58 ps in run AG,
 against -17.4 ps for release 1.1 read at 833 ps. [runs/grade833.rst](runs/grade833.rst) gives the profile by class.
@@ -86,28 +64,26 @@ estimate, derated by 10%. Every run is listed in [runs/runs.rst](runs/runs.rst).
 
 ## Open items and limits
 
-- Release 1.2 is not signed off: `status_reset` of the locked testbench cannot pass at 833 ps, and coverage, mutants
-  and the gate-level bench wait on it (above, and `signoff/pending`). The testbenches in `tb/renewal/` pass them and
-  wait for the lock's renewal.
-- The locked stack testbench makes its clock from two equal 1 ps half periods, so it cannot run at 833 ps. The
-  stack simulation runs it at 832 and 834 ps, on either side, and `make renewal-benches` runs the stack
-  testbench of `tb/renewal/` at 833 ps.
-- The DRC deck runs on 36 of the die's 140 windows, as the sign-off command samples them. The other windows were
-  not checked.
-- Mutants that no input can show survive: a bank's held register with its output inverted and a readout request
-  register reset to 1. The verification notes give the reasons.
-- A stuck-at fault on the enable pin of a register file's clock gate cannot be caught by scan, because
-  `test_mode` holds the gates open in test. No bench run can show a gate that opens more often than asked, which
-  only the power run sees.
 - The worst pin slew is 314.7 ps at FF and 293.5 ps at SS against 320 ps, more than 90% of the limit at both
   corners. It is at the far end of a bank engine's write register load enable, 66 loads on one buffer, where the
   wire sets the slew and the FF library gives the pins 26% more capacitance. The ECO stage of release 1.2 repairs
   slew against the limit itself. Run AL's repair on the ECO stage's new global routes held both corners inside
-  288 ps, in a layout that release 1.2 does not take.
-- The register files lead the mean flop arrival by 33 to 53 ps at SS, more than the 30 ps aimed at, because each
-  gate that joins a tree net slows it for the gates measured before it. The skew at SS is 71.6 ps of 80.
+  288 ps, in a layout whose clock trunk missed its target, which release 1.2 does not take.
+- The margins are thin: `core_clk` setup +9.5 ps at SS and hold +5.7 ps at FF, the APB forward window +4.8 ps at
+  SS and +1.3 ps at FF, and the skew 71.6 ps of 80 at SS. The register files lead the mean flop arrival by 33 to
+  53 ps at SS, more than the 30 ps aimed at, because each gate that joins a tree net slows it for the gates
+  measured before it. The clock trunk's share of M5 and M6 (91.7% against 90%) depends on the ECO stage's full
+  reroute, and was 89.7% in runs AG and AL.
+- The DRC deck runs on 36 of the die's 140 windows, as the sign-off command samples them. The other windows were
+  not checked.
+- Mutants that no input can show survive: a bank's held register with its output inverted, a readout request
+  register reset to 1, and a normalizer sum bit stuck at 0 that is never 1. The verification notes give the
+  reasons.
+- A stuck-at fault on the enable pin of a register file's clock gate cannot be caught by scan, because
+  `test_mode` holds the gates open in test. No bench run can show a gate that opens more often than asked, which
+  only the power run sees.
 - Clock gates on the bank engines' registers were tried (run AC) and dropped, because the tree builder did not
-  balance their branches. They would save about 3 mW more.
+  balance their branches, so the bank engines stay on the free-running clock. The gates would save about 3 mW more.
 - The four-copy stack is timed from flat netlists of the final block, not from the Liberty views.
 - The stack simulation takes fixed feedthrough delays at the ends of their budgets, so it cannot show a lag over
   budget, which the stack timing checks instead.
@@ -126,14 +102,14 @@ sign-off command of this machine, which judges the design against the specificat
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests, the bench cases held to the model, the four-state reset check, the stack simulation, the renewal testbenches, the bench with coverage and mutants through `signoff`, the flow through placement with its own checks, the early sign-off run and the floorplan check |
+| `make ci` | The test command: model unit tests, the bench cases held to the model, the four-state reset check, the stack simulation, the status window sweep, the bench with coverage and mutants through `signoff`, the flow through placement with its own checks, the early sign-off run and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan flop swap and placement, each stage rerun when its inputs change |
 | `make function` | Bench, coverage and mutants on the RTL |
 | `make stack-commit` | RTL simulation of four stacked copies through broadcast COMMIT writes |
-| `make renewal-benches` | The stack simulation with the stack testbench of `tb/renewal/` at the core period, and the status window sweep that holds the `status_reset` schedule of `tb/renewal/viu_tb.sv` to the RTL's windows |
+| `make status-window` | The status copy window of the RTL after an APB reset, swept over release phases and `tuser` offsets, with the testbench's `status_reset` schedule held to it |
 | `make final` | Everything after placement: stitching, clock tree, routing, ECO, feedthrough flavours, final database and GDS |
 | `make views` | GDS, netlist, pin order, LEF, Liberty for SS, TT and FF in both modes, SPEF for each corner and SDC for each mode, from the final database |
-| `make signoff` | Everything, then the sign-off command, the project's own scripts and the power breakdown |
+| `make signoff` | Everything, then the sign-off command, the project's own scripts, the power breakdown, the stack simulation and the status window sweep |
 | `make own-checks` | The project's own sign-off scripts on the final build |
 | `make power-breakdown` | The workload power by register file port, unit, class and clock gate, from the sign-off power run |
 | `make slack-profile` | The failing or near-failing `core_clk` endpoints of a database by unit and cause (`PROFILE_DB`, `PROFILE_SPEF`, `PROFILE_MARGIN`) |
@@ -162,7 +138,8 @@ sign-off command of this machine, which judges the design against the specificat
   clock's feedthrough driver in a session of its own.
 - The flow is deterministic at 8 threads. A build in a separate working tree from the stitching stage (run Z)
   and the clean build of run AA gave the same global routes and the same sign-off figures, and so did run AD's
-  rebuild from the ECO stage and the clean build of run AE, and runs AG and AH and the clean build of run AI.
+  rebuild from the ECO stage and the clean build of run AE, and runs AG and AH and the clean builds of runs AI and
+  AM.
 
 ## Layout of the repository
 
@@ -171,7 +148,7 @@ sign-off command of this machine, which judges the design against the specificat
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | Simulation model of the register file macro |
 | `model/` | Reference model, its unit tests and the case generator |
-| `tb/` | Self-checking testbench and the four-copy stack testbench, as locked, and in `tb/renewal/` their period-following versions |
+| `tb/` | Self-checking testbench and the four-copy stack testbench |
 | `tests/cases/` | Bench cases written by the generator |
 | `constraints/` | SDC by mode |
 | `flow/` | Synthesis settings and the flow's Tcl stages |
