@@ -141,6 +141,42 @@ foreach fault [lrange $gate_faults 0 9] {
   puts "     $fault"
 }
 
+# Check that each bank engine gate takes the free-running core clock through buffers alone
+# A gate behind another gate would pass only the edges that both let through.
+set bank_faults {}
+set bank_gates 0
+set bank_registers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {u_bank/(select_copy.*\.)?u_(held|write|entry)_clock_gate/} [$inst getName]]} {
+    continue
+  }
+  incr bank_gates
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bank_registers [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [clock_driver $net]
+    if {$driver == "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      lappend bank_faults "[$inst getName] is clocked from [expr {$driver == "" ? "no driver" : [$driver getName]}]"
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net == "NULL"} {
+    lappend bank_faults "[$inst getName] has no clock"
+  } elseif {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] != "core_clk"} {
+    lappend bank_faults "[$inst getName] is clocked from port [[lindex [$net getBTerms] 0] getName]"
+  }
+}
+check_item "bank engine gates on the free-running clock" [expr {[llength $bank_faults] == 0 && $bank_gates > 0}] \
+  "$bank_gates gates with [llength $bank_registers] registers, [llength $bank_faults] behind another gate or off core_clk"
+foreach fault [lrange $bank_faults 0 9] {
+  puts "     $fault"
+}
+
 # Measure the core clock at every pin
 # Insertion is the late arrival at the pin. Skew is the spread of the late arrivals, and the spread from
 # the earliest early arrival, which counts the derates too, is printed beside it.
@@ -183,6 +219,14 @@ foreach name [lrange $unclocked 0 9] {
   puts "     $name"
 }
 if {$counted > 0} {
+  set gated_late {}
+  foreach pin $bank_registers {
+    lappend gated_late [get_property $pin arrival_max_rise]
+  }
+  if {[llength $gated_late] > 0} {
+    puts [format "note: bank engine gated registers %.1f to %.1f ps (%d pins), all core_clk pins %.1f to %.1f ps" \
+      [tcl::mathfunc::min {*}$gated_late] [tcl::mathfunc::max {*}$gated_late] [llength $gated_late] $late_min $late_max]
+  }
   check_item "core_clk insertion" [expr {$late_max <= $insertion_limit}] \
     [format "%.1f ps at %s, limit %.0f ps" $late_max $latest $insertion_limit]
   check_item "core_clk skew" [expr {$late_max - $late_min <= $skew_limit}] \

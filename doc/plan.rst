@@ -430,13 +430,30 @@ Each clock gate is an ASAP7 integrated clock gate behind ``viu_clock_gate``. The
    * - Register file write port, one a bank
      - ``core_clk``
      - The write enable: a sweep, a clear or a merged splat
+   * - Held splat, one a bank
+     - ``core_clk``
+     - ``splat_valid``, the bank's splat from the crossbar
+   * - Write register, one a field of each bank (five)
+     - ``core_clk``
+     - The field's ``load_write`` copy, which follows ``merge_splat``
+   * - Readout entry, one a bank
+     - ``core_clk``
+     - ``merge_readout``
 
 Each enable includes the domain's reset where the gated registers reset synchronously, so that a reset reaches
 them with the line stopped. The readout gate needs no term for the output pipeline, because the last pixel of a
 line leaves 10 cycles before the flush ends.
 
-Every register of the bank engines is on the free-running clock. A clear or sweep write takes its zero data after
-the write register, at the macro's data pins, so the write register keeps the last merge for the forwarding.
+In each bank engine the held splat, the write register and the readout entry load only behind their gates, and
+have no load-or-hold multiplexer. The valid bits, the write enable, the request, merge and sweep registers and
+the select copies stay on the free-running clock, so that a write or clear is never repeated. A clear or sweep
+write takes its zero data after the write register, at the macro's data pins, so the write register keeps the
+last merge for the forwarding. The readout entry is read only in the cycle after its load, with ``read_valid``,
+so it may hold between readouts.
+
+The enables of the write register and readout entry gates are registers. The held splat's enable is the OR of
+the two bank hit registers of the splat generator, which crosses the band to the bank, and it is timed at the
+gate's clock pin like any other setup path in both modes.
 
 A register file port is used in about 28% of the workload's cycles, and its Liberty view charges every clock edge.
 Each port's gate therefore lets an edge through only at the end of a cycle in which the port reads or writes. The
@@ -544,6 +561,19 @@ while its address and data inputs come straight from registers with hundreds of 
 is useful skew. Hung on the leaf itself, as in release 1.1, a macro pin arrived 78 ps after the flops that capture
 its data. The targets are an insertion delay of at most 350 ps at every corner and a skew of at most 80 ps, and the
 lead stays inside both.
+
+The bank engines' gates are leaf drivers of the core clock tree. The tree is built with their 1,560 registers on
+the free-running clock, so that it has leaves and trunk nets where they stand. Each gate is then cut into clones
+of at most 12 registers, about one leaf's load, each at the centre of its registers. A clone takes its
+registers back from the leaves and its clock from the input net of the leaf buffer that drove most of them, and
+a leaf buffer left without load is removed. The clones on one trunk net are given buffers of their own, six
+clones to a buffer, on the same input net, because a trunk net drives about 14 leaf buffers and 21 clones on one
+net made it and its leaves up to 47 ps late. A clone is an ICGx5, whose clock pin loads its net 1.8 times as much
+as a leaf buffer's input. The held splat's clones are ICGx8DC, about 15 ps faster, because the held splat must
+not arrive after the splat generators' registers, which launch into it with no logic between. The tree stage
+then times the tree and moves a clone to another net of its path to the root only where that brings its
+registers more than 5 ps nearer the mean register arrival. No gate stands behind another gate, which the clock
+tree script checks.
 
 APB feedthroughs
 ----------------

@@ -333,6 +333,7 @@ module viu #(
     viu_bank u_bank (
       .clock                (core_clk),
       .reset                (core_reset),
+      .scan_enable          (scan_en),
       .test_mode            (test_mode),
       .splat_valid          (view0_splat_valid[bank]),
       .splat_address        (view0_splat_address[bank]),
@@ -354,6 +355,7 @@ module viu #(
     viu_bank u_bank (
       .clock                (core_clk),
       .reset                (core_reset),
+      .scan_enable          (scan_en),
       .test_mode            (test_mode),
       .splat_valid          (view1_splat_valid[bank]),
       .splat_address        (view1_splat_address[bank]),

@@ -3,6 +3,7 @@
 module viu_bank (
   input  logic        clock,
   input  logic        reset,
+  input  logic        scan_enable,
   input  logic        test_mode,
 
   input  logic        splat_valid,
@@ -43,7 +44,6 @@ module viu_bank (
   logic        written_splat_next;
   logic [63:0] use_write_data;
   logic [63:0] use_read_data;
-  logic [63:0] load_write_data;
 
   logic [63:0] sram_read_data;
   logic [63:0] sram_write_data;
@@ -68,6 +68,9 @@ module viu_bank (
   logic        sweeping;
   logic [5:0]  sweep_address;
 
+  logic        held_clock;
+  logic        entry_clock;
+
   // Register the request that reads at the end of the next cycle
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -84,16 +87,21 @@ module viu_bank (
   end
 
   // Hold the splat through its read and merge cycles
-  always_ff @(posedge clock) begin
-    if (splat_valid) begin
-      held_disparity <= splat_disparity;
-      held_disparity_low <= splat_disparity_low;
-      held_disparity_high <= splat_disparity_high;
-      held_weight <= splat_weight;
-      held_red <= splat_red;
-      held_green <= splat_green;
-      held_blue <= splat_blue;
-    end
+  viu_clock_gate u_held_clock_gate (
+    .clock       (clock),
+    .enable      (splat_valid),
+    .test_enable (scan_enable),
+    .gated_clock (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_disparity <= splat_disparity;
+    held_disparity_low <= splat_disparity_low;
+    held_disparity_high <= splat_disparity_high;
+    held_weight <= splat_weight;
+    held_red <= splat_red;
+    held_green <= splat_green;
+    held_blue <= splat_blue;
   end
 
   // Access the register file
@@ -141,10 +149,10 @@ module viu_bank (
   assign written_splat_next = written_next && !write_clear;
 
   // Register one copy of the selects and of the write register's load for each field of the entry
-  // One select flop drove 29 loads behind an inverter and started the worst path, and the load flop drove 66
-  // loads, whose far end had the block's worst slew. The copies carry keep, because synthesis would otherwise
-  // merge equal registers back into one, and merge_splat carries it too. The load copies follow merge_splat exactly,
-  // reset included.
+  // One select flop drove 29 loads behind an inverter and started the worst path. The copies carry keep, because
+  // synthesis would otherwise merge equal registers back into one, and merge_splat carries it too. The load copies
+  // follow merge_splat exactly, reset included, and each enables the clock gate of its own field of the write
+  // register.
   for (genvar field = 0; field < 5; field++) begin : select_copy
     localparam int FieldLow = (field < 4) ? 15 * field : 52;
     localparam int FieldWidth = (field < 3) ? 15 : (field == 3) ? 7 : 12;
@@ -152,6 +160,7 @@ module viu_bank (
     logic use_write;
     logic use_read;
     logic load_write;
+    logic write_clock;
 
     (* keep *)
     always_ff @(posedge clock) begin
@@ -170,7 +179,18 @@ module viu_bank (
 
     assign use_write_data[FieldLow +: FieldWidth] = {FieldWidth{use_write}};
     assign use_read_data[FieldLow +: FieldWidth] = {FieldWidth{use_read}};
-    assign load_write_data[FieldLow +: FieldWidth] = {FieldWidth{load_write}};
+
+    // Load the field of the merged entry only in a splat's merge cycle
+    viu_clock_gate u_write_clock_gate (
+      .clock       (clock),
+      .enable      (load_write),
+      .test_enable (scan_enable),
+      .gated_clock (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      write_data[FieldLow +: FieldWidth] <= merged_entry[FieldLow +: FieldWidth];
+    end
   end
 
   // Forward the entry
@@ -216,11 +236,19 @@ module viu_bank (
   always_ff @(posedge clock) begin
     write_address <= sweeping ? sweep_address : merge_address;
     write_clear <= sweeping || merge_readout;
-    read_entry <= old_entry[51:0];
   end
 
-  always_ff @(posedge clock) begin
-    write_data <= (merged_entry & load_write_data) | (write_data & ~load_write_data);
+  // Load the readout entry only in a readout's merge cycle
+  // The readout takes read_entry only with read_valid, so the entry may hold between readouts.
+  viu_clock_gate u_entry_clock_gate (
+    .clock       (clock),
+    .enable      (merge_readout),
+    .test_enable (scan_enable),
+    .gated_clock (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    read_entry <= old_entry[51:0];
   end
 
   // Clear every entry after reset
