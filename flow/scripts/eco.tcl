@@ -104,7 +104,8 @@ feedthrough_dont_touch 1
 # Sign-off holds every clock pin to 60 ps of slew at TT. A leaf whose edge is mostly its wire is nearly as slow
 # at TT as at SS (64.8 against 60.5 ps on run U), so a leaf whose slowest sink passes 60 ps at SS is made faster.
 # The SL flavour keeps the buffer's outline and wires, and it cured leaf 205 of run W. A leaf that is still slow
-# in SL takes the wider BUFx16f, whose input pin lies on a trunk net, so that trunk net is routed again.
+# in SL takes the wider BUFx16f, whose input pin lies on a trunk net, so that trunk net is routed again. A bank
+# engine gate that drives its registers is a leaf too, and a gate still slow in SL takes the wider ICGx8DC.
 proc leaf_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
@@ -112,27 +113,45 @@ proc leaf_slew {net} {
   }
   return $worst
 }
+proc leaf_driver {net} {
+  if {[$net getSigType] != "CLOCK"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match clknet_leaf_* [$net getName]] && $master == "BUFx12_ASAP7_75t_L"} {
+        return $driver
+      }
+      if {[regexp {^ICGx(5|8DC)_ASAP7_75t_L$} $master] && [regexp {u_bank/(select_copy.*\.)?u_(held|write|entry)_clock_gate/} [$driver getName]]} {
+        return $driver
+      }
+      return ""
+    }
+  }
+  return ""
+}
 set swaps {}
 set leaf_swaps 0
 set leaf_upsizes {}
 foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {[[$driver getMaster] getName] != "BUFx12_ASAP7_75t_L" || [leaf_slew $net] <= $leaf_limit} {
+  set driver [leaf_driver $net]
+  if {$driver == "" || [leaf_slew $net] <= $leaf_limit} {
     continue
   }
   swap_flavour $driver SL
   incr leaf_swaps
   if {[leaf_slew $net] > $leaf_limit} {
-    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-    lappend leaf_upsizes [[[$driver findITerm A] getNet] getName]
+    set wider [expr {[string match ICG* [[$driver getMaster] getName]] ? "ICGx8DC_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
+    $driver swapMaster [[ord::get_db] findMaster $wider]
+    lappend leaf_upsizes [[[$driver findITerm [expr {[string match ICG* $wider] ? "CLK" : "A"}]] getNet] getName]
   } else {
     lappend swaps [list [$driver getName] [[$driver getMaster] getName]]
   }
 }
-puts "Clock leaves given the SL flavour: $leaf_swaps, of which [llength $leaf_upsizes] widened to BUFx16f"
+puts "Clock leaves given the SL flavour: $leaf_swaps, of which [llength $leaf_upsizes] widened\
+  ([join $leaf_upsizes {, }] routed again)"
 
 # Repair slew, capacitance and fanout on the extracted wires at both corners
 # The route's wires are kept, so a net that the route left over the target is mended by a buffer or a stronger
@@ -327,6 +346,14 @@ if {[dict size $touched] + [dict size $access] > 0} {
   if {$markers > 0} {
     error "eco: the route of the touched nets left $markers markers"
   }
+
+  # Stop on routed wires too close to the trunk
+  # The trunk's rule was lifted for the route, so a new wire can sit at the default spacing beside a kept trunk
+  # wire without a marker.
+  source flow/scripts/trunk_spacing.tcl
+  check_trunk_spacing [concat [dict values $touched] [dict values $access]]
+} else {
+  puts "Trunk spacing: no net routed, nothing checked"
 }
 check_antennas -report_file $report_dir/8_antennas.rpt
 
@@ -371,11 +398,8 @@ report_block "After the route of the touched nets"
 
 # Give the SL flavour to the clock leaves that the new wires left slow
 foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {[[$driver getMaster] getName] == "BUFx12_ASAP7_75t_L" && [leaf_slew $net] > $leaf_limit} {
+  set driver [leaf_driver $net]
+  if {$driver != "" && [leaf_slew $net] > $leaf_limit} {
     swap_flavour $driver SL
     lappend swaps [list [$driver getName] [[$driver getMaster] getName]]
     puts [format "Clock leaf %s: driver to SL" [$net getName]]
