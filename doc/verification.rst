@@ -102,22 +102,22 @@ At 833 ps it prints:
 
 Every integer core period from 800 to 999 ps builds a run that passes on the RTL.
 
-The status copy windows come from a sweep of the RTL that you can repeat for any period:
+The status copy windows come from two sweeps of the RTL, a release sweep and a fall sweep, which one script runs
+together. You can repeat them for any period:
 
 .. code-block:: sh
 
    make status-window                                   # at the period of design.json, in CI
    python3 checks/status_window.py --period-ps 904 --release-delays 100,200,1000,2500,4000
 
-The sweep builds a small testbench (``checks/status_window_tb.sv``) on the design and on two copies of the RTL with
+The script builds a small testbench (``checks/status_window_tb.sv``) on the design and on two copies of the RTL with
 one fault each in the status handshake. ``load_before_acknowledge`` lets the core offer a copy before the last
 acknowledge has dropped, and ``acknowledge_drops_early`` lets the APB side drop its acknowledge while the request is
-still high. For 20 release phases it releases a long APB reset with a waiting copy and places the next ``tuser`` at
-every offset from 10 to 45 cycles. It also builds the main testbench, reads its schedule and fails unless the
-``tuser`` after the second and third releases gets no copy from the design and a newer one from both faults, and
-the one after the fourth release is at least one cycle past the last offset that made no copy at the testbench's
-release delay of 200 ps. With ``--design-fault`` it builds the design with a fault, and it then fails on the
-second and third checks. Its results:
+still high. For 20 release phases the release sweep releases a long APB reset with a waiting copy and places the
+next ``tuser`` at every offset from 10 to 45 cycles. The script also builds the main testbench, reads its schedule
+and fails unless the ``tuser`` after the second and third releases gets no copy from the design and a newer one
+from both faults, and the one after the fourth release is at least one cycle past the last offset that made no copy
+at the testbench's release delay of 200 ps. The release sweep's results:
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,54 @@ second and third checks. Its results:
 
 Both faults make the main testbench fail ``status_reset`` on the reads of ``STATUS`` after the second and third
 releases, at 833 ps and at 904 ps.
+
+The fall sweep places the fall of an APB reset at 16 phases of the core cycle, at the same delays after an APB
+edge, and a frame start in every cycle from 45 cycles before to 24 cycles after the fall. Before the fall the
+testbench writes ``FACTOR_START`` and ``COMMIT``, so that a set is on its way when the reset comes. The reset lasts
+at least 8,400 core cycles, which lets a second ``tuser`` start a frame after the release. It comes where its copy
+request rises at the last core edge before the fifth APB edge after the release, as in the main testbench, because
+a fault in the status handshake shows there. The two faulty copies run the frame starts from 13 cycles before to 3
+cycles after the fall. Offsets count core cycles from the cycle in which ``apb_presetn_in`` changes to the cycle of
+the ``tuser``. A copy is timed from the start of the core cycle that carries its ``tuser``, or from the release if
+that is later, to the APB edge that loads its frame count.
+
+At the period of design.json the script holds both sweeps to the status windows of the interface specification
+(sections Registers and Resets). It prints an ``ERROR`` line for every window that a sweep does not bear out, and
+then ``STATUS WINDOW FAIL``. The ``make status-window`` run at 833 ps, with the delay of 200 ps, measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Specification
+     - Measured
+   * - Frame start before the fall whose copy is always sent after the reset
+     - Up to 13 cycles
+     - Up to 14 cycles
+   * - Frame start before the fall whose copy is cleared by the reset
+     - 27 cycles or more
+     - 16 cycles or more
+   * - Frame start after the fall that can still load a set that was on its way
+     - Up to 20 cycles
+     - Up to 6 cycles
+   * - Frame start after the rise that makes no copy while a waiting copy is sent
+     - Up to 29 cycles
+     - Up to 34 cycles
+   * - Frame start after the rise that always makes its copy
+     - 37 cycles or more
+     - 36 cycles or more
+   * - Copy reaching the registers after the later of its ``tuser`` and the release
+     - Four APB cycles (20 ns)
+     - 17.5 ns
+
+In the fall sweep the second ``tuser`` made no copy after every frame start whose copy was sent after the reset,
+and its own copy after every other. Both faults made a copy there at all 16 phases. With ``--design-fault`` the
+script builds the design with that fault and fails on the second ``tuser`` at every phase of the fall sweep, on the
+window after the rise (no copy only up to 22 cycles with ``acknowledge_drops_early`` and up to 25 with
+``load_before_acknowledge``), and on the second and third checks of the main testbench. With
+``--release-delays 100,200,1000,2500,4000`` at 833 ps every window still held. The copy was then always sent after
+the reset up to 14 cycles before the fall and never from 20 cycles on, no set loaded later than 6 cycles after the
+fall, and no copy took longer than 17.5 ns.
 
 Stack of four copies
 ^^^^^^^^^^^^^^^^^^^^
@@ -306,12 +354,11 @@ Known weaknesses
        off because no line runs. The clear sweep that follows writes every entry. The ``core_reset`` and
        ``resets_transfer`` runs with the mutant in every bank show the read valid pulse after each release and no
        readout edge that takes it.
-   * - Mutant: a bank's held splat register with its output inverted
-     - Yosys reads the register as a load-or-hold multiplexer, and the inverted output also feeds the hold input,
-       so the bit toggles in every cycle that the register holds. It is wrong one edge after the load and right
-       again in the merge cycle, two edges after it, which is the only cycle that reads it. A bank never sees splats
-       in two cycles in a row, so no input sequence shows it. A model of the same bit inverted for good changes the
-       output of every run that carries pixels.
+   * - Mutant: the clock inverted at a bank engine gate's clock pin
+     - The gate then loads its registers at the falling edge of the cycle in which its enable is high, half a
+       cycle early. In a simulation without delays the data is stable through that cycle, so the registers take the
+       same value, and the cycle that reads them sees it. No bench run can show it. The draw of release 1.4 leaves
+       it alive at the readout entry gate of ``view1_bank[1]``.
    * - Edges that a clock gate lets through
      - A gate that opens more often than its enable asks changes no result, so no bench run can fail on it. The
        sign-off power run shows the edges at each gated pin, and the power breakdown lists each gate's share of
@@ -332,10 +379,10 @@ Known weaknesses
    * - ``tuser`` 64 to 99 cycles after a core reset
      - The specification leaves the outcome open, and no run places a ``tuser`` there.
    * - Frame start 30 to 36 cycles after an APB reset with a waiting status copy, or 14 to 26 cycles before the reset
-     - The specification leaves the outcome to the phase of the two clocks, and no run places a frame start there.
-
-The status windows in the interface specification come from the sweep above and from a simulation of the same kind
-that also placed a frame start at every cycle from 45 before to 3 after the start of an APB reset. At 833 ps a
-frame start up to 14 cycles before the fall always had its copy sent after the reset, no dropped set loaded at a
-frame start more than 6 cycles after the fall, and every copy reached the registers within 17.5 ns of the later of
-its ``tuser`` and the release. That second simulation is not in the repository.
+     - The specification leaves the outcome to the phase of the two clocks, and no bench run places a frame start
+       there. The status window sweeps do. At 833 ps and delays from 100 to 4000 ps the outcome changed only from
+       31 to 35 cycles after the rise and from 15 to 19 cycles before the fall.
+   * - Reset lengths in the fall sweep
+     - The fall sweep uses one long reset and one second ``tuser`` for each phase, and the faulty copies run only
+       from 13 cycles before to 3 cycles after the fall. A frame start near the fall of a minimum-length reset is
+       not swept.

@@ -84,3 +84,7 @@ close $document
 # Save a picture of the final block without the power grid
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build_dir/reports/6_final.png
+
+# Save a small copy for the README
+save_image -resolution 0.24 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/reports/6_final_small.png
