@@ -176,8 +176,9 @@ description.
    * - G-3
      - A gated valid bit or write enable in the bank engine would repeat a write over the clear that follows it
      - medium
-     - The bank engine gates were dropped after run AC, whose clock tree they unbalanced, so every register of the
-       bank engine stays on the free-running clock
+     - The bank engine gates were dropped after run AC, whose clock tree they unbalanced. Release 1.4 gates only
+       the held splat, the write register and the readout entry, and every valid bit, write enable, request,
+       merge and sweep register stays on the free-running clock
      - ``edges`` (every forwarding distance), ``depth``, ``workload``
    * - G-4
      - If clears and the sweep took their data from the gated write register, a clear would write back the last
@@ -342,3 +343,71 @@ release 1.2 were reviewed in the same way, and the reviewer showed the five case
      - medium
      - The copies and the 15 ps lead are taken together, and the skew at SS is held to 71.6 ps
      - The own clock tree script's insertion and skew at each corner in run AV: 70.5 ps of skew at SS
+
+Cases of the release 1.4 review
+-------------------------------
+
+Release 1.4 gates the bank engines' held splat, write register and readout entry, and builds the gated leaves
+into the core clock tree. The changed plan and the run records of release 1.3 were reviewed in the same way, and
+the reviewer showed the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-19
+     - A gate standing where a leaf buffer was is another stage and another load. An ICGx8DC clock pin is 5.75 fF
+       against 1.16 fF for a BUFx12 input at SS, so a trunk net that feeds gates slows with its free-running
+       leaves. Run AV left 1.5 ps under a 72 ps skew bar at SS and 14 ps under 340 ps of insertion
+     - high
+     - The tree is built with the gated registers on it, each clone takes the input net of the leaf buffer that
+       drove most of its registers, the clones of one trunk net get buffers of their own, and a clone moves only
+       where its registers' arrival comes nearer the mean. The skew bar is 75 ps at every corner, insertion
+       340 ps
+     - {DR19}
+   * - DR-20
+     - The wrapper's ICGx1 would drive a leaf: into 23 fF it gives 167 ps and a 329 ps edge at SS, against 37 ps
+       and 32 ps for a BUFx12 leaf, and the ECO stage's leaf repair skipped gates
+     - high
+     - The tree stage sizes every clone for at most 12 registers (ICGx5, ICGx8DC for the held splat). The ECO
+       stage's leaf repair takes gate-driven leaves too: the SL flavour first, then ICGx8DC, with the clone's
+       clock net listed and routed again
+     - {DR20}
+   * - DR-21
+     - Without the load multiplexer the held splat's disparity fields come straight from the splat generators'
+       registers, while their capture clock comes from a gate of its own, and hold at FF was +5.7 ps. A path
+       without logic leaves the ECO stage only buffers to add, in the bank channels, where new cells stopped its
+       route with DRT-1231
+     - medium
+     - The held splat's clones aim no later than the splat generators' registers and take the faster ICGx8DC,
+       and the route stage's hold repair on the global routes covers every path before the detailed route
+     - {DR21}
+   * - DR-22
+     - The power estimate took the register files' 28% port duty as the load rate, which counts readout reads too
+     - medium
+     - The estimate takes the measured duty of each gate's enable on the workload, and each gate's own power
+       against the leaf buffer that it replaces. The target is at most 49.75 mW, 1.5 mW under release 1.3
+     - {DR22}
+   * - DR-23
+     - The readout entry loads every cycle and has no hold multiplexer, so a gate there saves clock power only
+     - low
+     - It is gated, with ``merge_readout`` as its enable. The entry is read only with ``read_valid``, one cycle
+       after its load, so a gate held open there changes no result
+     - {DR23}
+   * - DR-24
+     - The five ``load_write`` copies of release 1.3 would drive nothing once the write register loses its
+       multiplexer
+     - low
+     - Each copy is the enable of the gate of its own field of the write register (15, 15, 15, 7 and 12 bits)
+     - ``edges``, ``depth``, ``workload``, equivalence and the RTL match
+   * - G-7
+     - A clone of a gate hung behind another gate would pass only the edges that both let through
+     - medium
+     - Every clone takes its clock from the free-running tree through buffers alone
+     - Own clock tree script, item on the bank engine gates, at every corner and mode
+

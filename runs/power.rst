@@ -195,3 +195,253 @@ Release 1.3 (run AV) draws 51.25 mW on the same workload, as its candidate run A
 tree 6.11, clock gates 0.13, registers 7.74, combinational logic 5.74, and the register files as fixed in the
 limits 16.00. The breakdown is in ``runs/power/breakdown_AV.txt``, written by ``make power-breakdown``, and run
 AR's in ``runs/power/breakdown_AR.txt``.
+
+Release 1.4 estimate
+--------------------
+
+Release 1.4 puts the bank engines' held splat, write register and readout entry behind clock gates and removes the
+load-or-hold multiplexers in front of the held splat and the write register. Each gate is cut into clones of at most
+12 registers, 20 an engine and 160 in all. This estimate was made from run AV before the first run of release 1.4,
+from the sign-off power table, the workload activity, the final database with its TT parasitics and the TT Liberty.
+
+As the review of the release 1.4 plan asks, each gate is costed at the duty of its own enable on the workload, and
+not at the register files' 28% read duty, which counts readout reads too. The duties below are the fraction of
+core clock cycles in which each enable is high in run AV's activity file. ``splat_valid`` is read at the pin that
+drives each engine's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - ``splat_valid``
+     - ``load_write``, each of five copies
+     - ``merge_readout``
+   * - ``view0_bank[0]``
+     - 18.51%
+     - 18.51%
+     - 9.66%
+   * - ``view0_bank[1]``
+     - 18.51%
+     - 18.51%
+     - 9.66%
+   * - ``view0_bank[2]``
+     - 18.36%
+     - 18.36%
+     - 9.66%
+   * - ``view0_bank[3]``
+     - 18.40%
+     - 18.40%
+     - 9.66%
+   * - ``view1_bank[0]``
+     - 18.29%
+     - 18.29%
+     - 9.66%
+   * - ``view1_bank[1]``
+     - 18.26%
+     - 18.26%
+     - 9.66%
+   * - ``view1_bank[2]``
+     - 18.36%
+     - 18.36%
+     - 9.66%
+   * - ``view1_bank[3]``
+     - 18.32%
+     - 18.32%
+     - 9.66%
+
+The five ``load_write`` copies equal ``merge_splat`` in every engine, and ``merge_splat`` is ``splat_valid`` two
+cycles later, so the held splat and the write register lose the same share of edges. Every enable is high for
+single cycles, since it makes exactly two transitions for each cycle that it is high. The splat and readout duties
+add up to the register files' read duty.
+
+How each line was found
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A register's clock pin power is from OpenSTA on run AV with the workload activity and with the other pins of the
+bank engine registers held at their duty without transitions. All 1,936 bank engine registers take 2.725 mW, or
+1.408 uW each at every edge, which matches the 0.340 to 0.341 mW of each engine's 242 registers in the breakdown's
+run on the clock network alone. The 1,560 gated registers take 2.409 mW of internal power in the table, 91% of it on
+their clock pins. A gated register saves its clock pin power on every edge that its enable blocks.
+
+The leaf nets are the 187 ``BUFx12_ASAP7_75t_L`` leaves that drive the bank engines' registers in run AV. The
+switching power of each net in the table is shared between its sinks by pin capacitance (0.49 fF for an
+``SDFHx1_ASAP7_75t_L`` clock pin) and an equal part of the net's wire. A gated register takes 0.66 to 0.68 fF of
+leaf net, 0.39 to 0.40 uW at every edge, and below a gate that net switches only at the enable's duty.
+
+The gate and leaf buffer figures are from OpenSTA on the TT Liberty, with one ``ICGx5_ASAP7_75t_L`` and one
+``BUFx12_ASAP7_75t_L`` into each clone's load, at the leaves' mean input slew in run AV (42.6 ps) and with the
+enable's duty and transitions. The same model of ``ICGx8DC_ASAP7_75t_L`` at the slew, load and duty of each of the
+16 register file gates gives their internal power in the table to within +0.2% to +2.0%, so it errs high. A clone
+takes 1.0 to 1.3 uW against 7.5 uW for a ``BUFx12_ASAP7_75t_L`` into the same load, because it is a smaller driver
+and most of its edges stop at its latch. Its clock pin (2.27 fF at TT, 2.06 fF at SS) loads the trunk 1.02 fF more
+than a leaf buffer's input. Over the leaves' range of input slew in run AV (28 to 67 ps) the three lines of leaf
+buffers, gates and trunk pins together give 0.878 to 1.002 mW, against 0.922 mW at the mean.
+
+The multiplexers are the cells of each data cone that take the enable, with their power from the table. In the
+held splat they are an ``AO21x1`` and a ``NOR2x1`` or ``AND2x2`` for each bit, together with the ``splat_valid``
+buffer tree, less the 12% of its loads that the request registers and the gates' enable pins still need. In the
+write register synthesis folded the load into the merge logic, so the cells that take ``load_write`` and the
+``load_write`` buffer trees count in full and the final gate of each bit counts by half, because some bits keep a
+simpler gate there. Without the multiplexers the registers' D pins see the raw splat and merge data, at
+2.1 to 2.4 x 10^8 transitions/s against 0.7 x 10^8, at 0.27 fJ a transition of the D pin.
+
+Estimate
+~~~~~~~~
+
+Figures are in mW on the workload at TT, from run AV. A saving may differ from the sum of its column by 0.001 mW
+of rounding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Held splat
+     - Write register
+     - Readout entry
+     - Total
+     - Source
+   * - Registers
+     - 632
+     - 512
+     - 416
+     - 1,560
+     - Database
+   * - Gate clones
+     - 56
+     - 64
+     - 40
+     - 160
+     - 7, 8 and 5 an engine
+   * - Edges blocked, mean of 8 engines
+     - 81.6%
+     - 81.6%
+     - 90.3%
+     -
+     - Activity file
+   * - Clock pins at every edge
+     - 0.879
+     - 0.718
+     - 0.598
+     - 2.195
+     - OpenSTA, clock pins alone
+   * - Clock pins saved
+     - 0.717
+     - 0.586
+     - 0.541
+     - 1.844
+     - Per register, at its engine's duty
+   * - Leaf nets at every edge
+     - 0.250
+     - 0.206
+     - 0.161
+     - 0.618
+     - Table and parasitics, by capacitance
+   * - Leaf nets saved
+     - 0.204
+     - 0.168
+     - 0.146
+     - 0.518
+     - Per register, at its engine's duty
+   * - Leaf buffers replaced
+     - 0.421
+     - 0.491
+     - 0.303
+     - 1.214
+     - OpenSTA, TT Liberty
+   * - Gates at their enable's duty
+     - -0.073
+     - -0.084
+     - -0.039
+     - -0.196
+     - OpenSTA, TT Liberty
+   * - Gate clock pins on the trunk
+     - -0.034
+     - -0.038
+     - -0.024
+     - -0.096
+     - TT Liberty, 1.02 fF a clone
+   * - Multiplexers removed
+     - 0.253
+     - 0.147
+     - 0
+     - 0.400
+     - Table
+   * - D pins on raw data
+     - -0.025
+     - -0.023
+     - 0
+     - -0.048
+     - OpenSTA, TT Liberty, activity file
+   * - Saving
+     - 1.464
+     - 1.246
+     - 0.926
+     - 3.636
+     -
+
+A clone drives 9.75 registers on average, against 10.5 for a leaf in run AV. The engines' other 376 registers and
+25 registers of other units on the same leaves still need 39 leaf buffers at run AV's packing, so the 160 clones
+replace 148 leaf buffers, not 160, which costs 0.099 mW. The saving is then 3.54 mW, so release 1.4 would draw
+47.71 mW on the workload at TT, 2.04 mW under the target of 49.75 mW. The clock pins alone (1.84 mW) would clear
+the 1.5 mW that the target asks for.
+
+The tree as the tree stage builds it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage builds a different tree from the one assumed above. It gives the held splat's clones
+``ICGx8DC_ASAP7_75t_L``, hangs each clone on the input net of the leaf that drove most of its registers, gives the
+clones of a trunk net that takes two or more of them buffers of their own (six clones to a buffer, like the net's
+driver), and removes every leaf buffer left with nothing but the tree builder's dummy loads, together with those
+loads. Replayed on run AV's leaves, register locations and trunk, with the tree stage's own split of each gate,
+this gives 33 clone buffers on 15 trunk nets, if the tree that the stage builds with the gated registers on it is
+like run AV's. Of the 187 leaves, 13 are left empty, 97 keep some of the other registers and 77 keep only dummy
+loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - mW
+     - Source
+   * - Clock pins, leaf nets, multiplexers and D pins, as above
+     - 2.714
+     - Estimate above
+   * - Gates, 56 ``ICGx8DC`` and 104 ``ICGx5`` at the clone buffers' 21.6 ps edge
+     - -0.236
+     - OpenSTA, TT Liberty
+   * - Clone buffers, 33 ``BUFx12`` into 20.6 fF each, 3 fF of it wire
+     - -0.655
+     - OpenSTA, TT Liberty
+   * - Trunk pin of the one clone alone on its net
+     - -0.001
+     - TT Liberty
+   * - Leaf buffers removed, 13 empty
+     - 0.107
+     - Table
+   * - Leaf buffers removed, 77 with their dummy loads
+     - 0.75
+     - Table (the buffers, their trunk pins, the dummy loads and their part of each net)
+   * - Saving
+     - 2.68
+     -
+
+Release 1.4 would then draw 48.57 mW on the workload at TT, 1.18 mW under the target. With 6 fF of wire on each
+clone buffer's net the saving is 0.06 mW less. Without the removal of the dummy-only leaves it would be 1.93 mW
+(49.32 mW), and a first version of the tree stage left them in place. The estimate meets the target, so no further
+group of the breakdown has been costed.
+
+What the estimate leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Buffers that the tree stage adds or moves to balance the gated registers, and the trunk buffers' internal power
+  with their changed loads.
+* The wire of the clones' own nets, taken as the wire for each register of run AV's leaves.
+* The readout entry's output. Each bit changes in 12.9% of cycles in run AV and will change only at a readout
+  merge. That part of its registers' power is at most 0.12 mW, and some of the readout's gather logic follows it.
+* The merge data's rate at the write register, taken as the busiest input of each bit's final gate other than the
+  load.
+* Glitches, since the activity is from the workload simulation without delays.
+
+The figures were made by OpenSTA sessions run by hand on run AV's files, outside the flow, so ``make
+power-breakdown`` does not reproduce them. The release 1.4 run's own breakdown will show each clone's share of
+edges, the tree's power and the total.
