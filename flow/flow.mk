@@ -148,7 +148,7 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_STAMPS)/route_trunk
 # Engineering change on the routed block
 $(FLOW_STAMPS)/eco: $(FLOW_BUILD)/7_route.odb FORCE
 	$(call flow_stamp,$< flow/scripts/eco.tcl flow/scripts/trunk_spacing.tcl flow/scripts/feedthrough_wires.tcl \
-	  flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
+	  flow/scripts/macro_gates.tcl flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_STAMPS)/eco
 	$(call flow_stage,flow/scripts/eco.tcl,8_eco)

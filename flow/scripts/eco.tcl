@@ -13,6 +13,7 @@ read_spef -corner fast $build_dir/7_route.spef
 set ::clock_tree_built 1
 source flow/scripts/constraints.tcl
 source flow/scripts/feedthrough_wires.tcl
+source flow/scripts/macro_gates.tcl
 
 # Set the goals of the change
 # The flow's extraction of run AM's final block gave exactly the sign-off figures: setup +9.5 ps, hold +5.7 ps
@@ -440,6 +441,45 @@ foreach net [$block getNets] {
   }
 }
 puts "Slow net drivers given the SL flavour: $driver_swaps"
+
+# Give the R flavour to the register file gates that lead every flop
+# The tree stage hangs each register file gate on a tree net by its estimate of the arrivals. In run AW that put
+# four macro pins of view 1 ahead of the earliest flop at SS, by up to 11 ps on the extracted wires, and they set
+# the skew (78.7 ps). The R flavour keeps the gate's outline and wires and makes it about 17 ps slower. A swap is
+# kept only while setup keeps its goal and hold stays met. The later macro pin takes hold from the paths into the
+# register file (ren_in of view1_bank[0] fell from +8.3 to +1.8 ps in run AW), and the hold swaps below take that
+# back on the data side.
+set earliest_flop 1e9
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set earliest_flop [expr {min($earliest_flop, [get_property $pin arrival_max_rise])}]
+  }
+}
+set gate_swaps 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set gate [macro_clock_gate $inst $pin]
+    set macro_pin [get_pins "[$inst getName]/$pin"]
+    set arrival [get_property $macro_pin arrival_max_rise]
+    if {$arrival >= $earliest_flop || ![string match *_L [[$gate getMaster] getName]]} {
+      continue
+    }
+    swap_flavour $gate R
+    if {[worst_slack max] < $setup_goal || [worst_slack min] < 0} {
+      swap_flavour $gate L
+      puts [format "%s/%s at %.1f ps: gate kept in L, R would cost setup or hold" [$inst getName] $pin $arrival]
+      continue
+    }
+    lappend swaps [list [$gate getName] [[$gate getMaster] getName]]
+    incr gate_swaps
+    puts [format "%s/%s at %.1f ps, earliest flop %.1f ps: gate to R, now %.1f ps" [$inst getName] $pin $arrival \
+      $earliest_flop [get_property $macro_pin arrival_max_rise]]
+  }
+}
+puts "Register file gates given the R flavour: $gate_swaps"
 
 # Swap the worst path's cells to SLVT until setup reaches its goal
 # Each swap keeps the cell's outline, so the extracted wires stay valid. A swap is kept only while hold stays at
