@@ -162,9 +162,102 @@ if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin $setup_goal
 }
 
-# Repair hold where the route left it failing
-# Only the touched nets are routed again, so hold moves little from here, and the flavour swaps after the route
-# take it to its goal. The repair keeps setup at its goal.
+# Slow the worst hold path's cells until hold reaches its goal
+# One data cell of the worst hold path a round takes the next slower flavour (SL to L, L to R), nearest the
+# endpoint first, and keeps it only while setup stays at its goal, or where setup was already below it, no lower.
+# A path with no such cell, such as a register's output wired straight to the next scan input, slows its
+# launching register instead (run AD: -3.5 ps at FF from write_data[31] to held_green[3]/SI in a bank engine,
+# where the capture clock's leaf wire had grown).
+proc data_cell {inst flavours} {
+  if {[dict exists $::feedthrough_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set name [[$inst getMaster] getName]
+  if {![regexp "_($flavours)\$" $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+proc worst_hold_path {} {
+  set worst_slack 1e9
+  set worst_cells {}
+  foreach group {core_clk apb_pclk} {
+    foreach path [find_timing_paths -path_delay min -path_group $group] {
+      set slack [get_property $path slack]
+      if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_cells {}
+        foreach point [get_property $path points] {
+          set cell [get_cells -quiet -of_objects [get_property $point pin]]
+          if {$cell != ""} {
+            lappend worst_cells [sta::sta_to_db_inst $cell]
+          }
+        }
+      }
+    }
+  }
+  return [list $worst_slack $worst_cells]
+}
+proc slow_down {inst} {
+  set name [[$inst getMaster] getName]
+  regexp {_(SL|L)$} $name -> flavour
+  set setup_floor [expr {min($::setup_goal, [worst_slack max])}]
+  swap_flavour $inst [expr {$flavour == "SL" ? "L" : "R"}]
+  if {[worst_slack max] < $setup_floor} {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    return 0
+  }
+  lappend ::swaps [list [$inst getName] [[$inst getMaster] getName]]
+  return 1
+}
+proc swap_for_hold {title} {
+  set slowed 0
+  for {set round 0} {$round < 100} {incr round} {
+    lassign [worst_hold_path] slack cells
+    if {$slack >= $::hold_goal} {
+      break
+    }
+    set changed 0
+    set ordered {}
+    foreach inst [lreverse $cells] {
+      if {[lsearch -exact $ordered $inst] < 0} {
+        lappend ordered $inst
+      }
+    }
+    foreach inst $ordered {
+      if {[data_cell $inst {SL|L}] && [slow_down $inst]} {
+        set changed 1
+        break
+      }
+    }
+    if {!$changed} {
+      set launch [lindex $cells 0]
+      if {[regexp {^SDF.*_(SL|L)$} [[$launch getMaster] getName]] && ![dict exists $::feedthrough_cells [$launch getName]]
+          && [slow_down $launch]} {
+        puts "Hold path without a data cell: launching register [$launch getName] to [[$launch getMaster] getName]"
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    incr slowed
+  }
+  puts [format "%s, %d hold swaps: setup %.1f ps, hold %.1f ps" $title $slowed [worst_slack max] [worst_slack min]]
+}
+
+# Repair hold where the route left it
+# The flavour swaps come first, because they keep every wire. Buffers are added only where hold still fails,
+# since their nets must be routed through the kept wires, beside the trunk (run AY: 21 hold buffers for -0.2 ps,
+# whose 154 nets came within the trunk's double spacing at 93 places). The repair keeps setup at its goal.
+if {[worst_slack min] < $hold_goal} {
+  swap_for_hold "Before the route"
+}
 if {[worst_slack min] < 0} {
   repair_timing -hold -hold_margin $hold_goal -setup_margin $setup_goal
 }
@@ -502,21 +595,6 @@ proc worst_setup_path {} {
   }
   return [list $worst_slack $worst_cells]
 }
-proc data_cell {inst flavours} {
-  if {[dict exists $::feedthrough_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
-    return 0
-  }
-  set name [[$inst getMaster] getName]
-  if {![regexp "_($flavours)\$" $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
-      return 0
-    }
-  }
-  return 1
-}
 set swapped 0
 for {set round 0} {$round < 300} {incr round} {
   lassign [worst_setup_path] slack cells
@@ -546,76 +624,7 @@ for {set round 0} {$round < 300} {incr round} {
 puts [format "After %d setup swaps: setup %.1f ps, hold %.1f ps" $swapped [worst_slack max] [worst_slack min]]
 
 # Slow the worst hold path's cells until hold reaches its goal
-# One data cell of the worst hold path a round takes the next slower flavour (SL to L, L to R), nearest the
-# endpoint first, and keeps it only while setup stays at its goal, or where setup was already below it, no lower.
-# A path with no such cell, such as a register's output wired straight to the next scan input, slows its
-# launching register instead (run AD: -3.5 ps at FF from write_data[31] to held_green[3]/SI in a bank engine,
-# where the capture clock's leaf wire had grown).
-proc worst_hold_path {} {
-  set worst_slack 1e9
-  set worst_cells {}
-  foreach group {core_clk apb_pclk} {
-    foreach path [find_timing_paths -path_delay min -path_group $group] {
-      set slack [get_property $path slack]
-      if {$slack < $worst_slack} {
-        set worst_slack $slack
-        set worst_cells {}
-        foreach point [get_property $path points] {
-          set cell [get_cells -quiet -of_objects [get_property $point pin]]
-          if {$cell != ""} {
-            lappend worst_cells [sta::sta_to_db_inst $cell]
-          }
-        }
-      }
-    }
-  }
-  return [list $worst_slack $worst_cells]
-}
-proc slow_down {inst} {
-  set name [[$inst getMaster] getName]
-  regexp {_(SL|L)$} $name -> flavour
-  set setup_floor [expr {min($::setup_goal, [worst_slack max])}]
-  swap_flavour $inst [expr {$flavour == "SL" ? "L" : "R"}]
-  if {[worst_slack max] < $setup_floor} {
-    $inst swapMaster [[ord::get_db] findMaster $name]
-    return 0
-  }
-  lappend ::swaps [list [$inst getName] [[$inst getMaster] getName]]
-  return 1
-}
-set slowed 0
-for {set round 0} {$round < 100} {incr round} {
-  lassign [worst_hold_path] slack cells
-  if {$slack >= $hold_goal} {
-    break
-  }
-  set changed 0
-  set ordered {}
-  foreach inst [lreverse $cells] {
-    if {[lsearch -exact $ordered $inst] < 0} {
-      lappend ordered $inst
-    }
-  }
-  foreach inst $ordered {
-    if {[data_cell $inst {SL|L}] && [slow_down $inst]} {
-      set changed 1
-      break
-    }
-  }
-  if {!$changed} {
-    set launch [lindex $cells 0]
-    if {[regexp {^SDF.*_(SL|L)$} [[$launch getMaster] getName]] && ![dict exists $feedthrough_cells [$launch getName]]
-        && [slow_down $launch]} {
-      puts "Hold path without a data cell: launching register [$launch getName] to [[$launch getMaster] getName]"
-      set changed 1
-    }
-  }
-  if {!$changed} {
-    break
-  }
-  incr slowed
-}
-puts [format "After %d hold swaps: setup %.1f ps, hold %.1f ps" $slowed [worst_slack max] [worst_slack min]]
+swap_for_hold "After the route"
 report_block "After the flavour swaps"
 set channel [open $build_dir/8_eco_swaps.txt w]
 foreach swap $swaps {
