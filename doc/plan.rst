@@ -634,9 +634,9 @@ count replaces it. The design is neither padded nor cut to reach the plan.
 Changes after the freeze
 ------------------------
 
-The RTL was frozen for release 1.0. These changes came after it. Releases 1.1, 1.2 and 1.3 are full rebuilds from their
-RTL through every stage of the flow, not engineering changes on an earlier database. The release 1.2 and 1.3 changes keep
-every stage boundary of the schedule above, and each one is cycle-for-cycle equal at the block's outputs.
+The RTL was frozen for release 1.0. These changes came after it. Releases 1.1 to 1.4 are full rebuilds from their
+RTL through every stage of the flow, not engineering changes on an earlier database. The changes of releases 1.2 to
+1.4 keep every stage boundary of the schedule above, and each one is cycle-for-cycle equal at the block's outputs.
 
 .. list-table::
    :header-rows: 1
@@ -678,3 +678,8 @@ every stage boundary of the schedule above, and each one is cycle-for-cycle equa
      - The register file lead is 15 ps
      - With the per-field copies and a 30 ps lead the core clock's arrivals at SS spread over 89.3 ps (run AJ),
        against 64.7 ps with 15 ps (run AL)
+   * - 1.4
+     - The bank engine's held splat, write register and readout entry load behind clock gates, without their
+       load-or-hold multiplexers, and the gates are cut into clones that the tree stage builds in as leaves
+     - The bank engines' 1,936 registers took 2.73 mW at their clock pins on the free-running clock in run AV,
+       while their outputs change in about 9% of cycles

@@ -527,6 +527,40 @@ area without the register files.
      - 5,430 without the register files (60.6% with them)
      - 40,329 placed
      - :doc:`release13`, :doc:`signoff`
+   * - AW
+     - Bank engine gates (tree stage's fourth try, dummy-only leaves kept), route stage on the working checkout,
+       ECO stage to sign-off on commit 6e13118: every check but ``record`` passed, own scripts passed; skew 78.7 ps
+       at SS against 75 ps (view 1's register files early); 49.30 mW
+     - +28.6 (core_clk); window +5.8 at SS
+     - 0
+     - +5.2 (core_clk, FF); window +1.4 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,351 without the register files
+     - 38,810 placed
+     - :doc:`release14`
+   * - AX
+     - Clean build of 6e13118, stopped in its ECO stage: route stage skew 77.0 ps at SS (view 1's register files
+       at 233.9 to 246.9 ps against flops from 248.8 ps)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router violations at route
+     - not recorded
+     - not recorded
+     - :doc:`release14`
+   * - AY
+     - Clean build of 47c733c (register file gate swap), stopped in its ECO stage: 21 hold buffers for -0.2 ps,
+       and their 154 routed nets within the trunk's double spacing at 93 places
+     - +25.6 (core_clk, routed block before the ECO)
+     - not judged
+     - -0.2 (core_clk, FF, routed block before the ECO)
+     - 0
+     - 0 router violations at route
+     - not recorded
+     - not recorded
+     - :doc:`release14`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

@@ -7,17 +7,18 @@ its west edge, splats every source pixel into two columns of a per-view accumula
 two-port register files, and sends normalized and blended pixels out on its east edge, one every two cycles. An APB
 slave on its own clock holds the configuration. The chip stacks four copies north to south.
 
-<img src="runs/final/layout_AV.png" width="420" alt="Routed block">
+<img src="runs/final/layout_AV_small.png" width="420" alt="Routed block">
 
-Release 1.3 is signed off and is the release. Its code is commit cf8e444. It makes the route stage's route the
-final one, has the ECO stage keep it, and takes the bank engine's per-field select copies with a register file
-lead of 15 ps, which recovers the margins of release 1.2. The core period is set once, as the core clock's
-`period_ns` in `design.json` (0.833), and the constraints of both modes, synthesis, the flow, the views and both
-testbenches read it. `make signoff` on a clean checkout of cf8e444, with an empty build folder and the locked
-limits beside it (run AV), rebuilt the block from synthesis to GDS and the hand-off views and gave SIGNOFF PASS,
-with every one of the project's own scripts passing, and `signoff run --release` on that build gave SIGNOFF PASS
-too. [runs/release13.rst](runs/release13.rst) records the work and runs AN to AV, and
-[runs/signoff.rst](runs/signoff.rst) the release runs.
+Release 1.3 is signed off and is the release. Its code is commit cf8e444, and `make signoff` on a clean checkout
+of it, with an empty build folder and the locked limits beside it (run AV), gave SIGNOFF PASS with every one of the
+project's own scripts passing. The code on main is the candidate for release 1.4 (commit f805410). It puts each
+bank engine's held splat, write register and readout entry behind clock gates and builds the gates into the core
+clock tree as leaf drivers. Its clean release run has not finished, so release 1.4 is not signed off. Run AW, on
+an earlier form of the tree stage, passed every sign-off check but `record` and every own script at 49.30 mW,
+against 51.25 mW for release 1.3, and missed only the 75 ps skew target at SS (78.7 ps).
+[runs/release14.rst](runs/release14.rst) records the work and runs AW to AY, and [runs/signoff.rst](runs/signoff.rst)
+the release runs. The core period is set once, as the core clock's `period_ns` in `design.json` (0.833), and the
+constraints of both modes, synthesis, the flow, the views and both testbenches read it.
 
 To build a release, check out its commit in a working tree of its own with an empty build folder and run
 `make signoff` there: release 1.3 is commit cf8e444 (run AV, 833 ps, SIGNOFF PASS), release 1.2 is commit e243b35
@@ -66,6 +67,15 @@ estimate, derated by 10%. Every run is listed in [runs/runs.rst](runs/runs.rst).
 
 ## Open items and limits
 
+- Release 1.4 is not signed off until its clean release run passes. Run AW met every release 1.4 target but the
+  skew at SS (78.7 ps against 75 ps), because the tree stage hung four of view 1's register file gates early by
+  its estimate. The ECO stage now gives such a gate the R flavour, and on run AY's route that moved the macro pins
+  behind the earliest flop. Run AY's ECO stage then stopped on the trunk spacing check after adding hold buffers,
+  so the ECO stage now swaps flavours for hold before it adds any buffer, and the route stage repairs hold to
+  15 ps ([runs/release14.rst](runs/release14.rst)).
+- The held splat's registers arrive after the splat generators' at FF (run AW: 159.1 to 184.1 ps against 136.8
+  to 147.8 ps), although the tree stage aims them no later, because the routed splat generator tree came about
+  30 ps earlier than the tree stage's estimate. Hold on those paths is met by the route stage's hold buffers.
 - Release 1.3's margins over its own targets are small in three places: the clock trunk keeps 91.4% of its wire
   on M5 and M6 against 90%, the skew at SS is 70.5 ps against 71.6 ps, and the forward window has +5.7 ps of
   setup at SS and +1.4 ps of hold at FF against +4.8 and +1.3 ps. The window is a choice among three threshold
@@ -86,13 +96,19 @@ estimate, derated by 10%. Every run is listed in [runs/runs.rst](runs/runs.rst).
 - The DRC deck runs on 36 of the die's 140 windows, as the sign-off command samples them. The other windows were
   not checked.
 - Mutants that no input can show survive: in release 1.2 a bank's held register with its output inverted, a
-  readout request register reset to 1, and a normalizer sum bit stuck at 0 that is never 1, and in release 1.3
-  the readout request register alone. The verification notes give the reasons.
+  readout request register reset to 1, and a normalizer sum bit stuck at 0 that is never 1, in release 1.3
+  the readout request register alone, and in release 1.4 that register and the clock inverted at a readout entry
+  gate, which loads the entry half a cycle early with the same value. The verification notes give the reasons.
 - A stuck-at fault on the enable pin of a register file's clock gate cannot be caught by scan, because
   `test_mode` holds the gates open in test. No bench run can show a gate that opens more often than asked, which
   only the power run sees.
-- Clock gates on the bank engines' registers were tried (run AC) and dropped, because the tree builder did not
-  balance their branches, so the bank engines stay on the free-running clock. The gates would save about 3 mW more.
+- The input stage's 293 registers, at 17% output activity, stay on the free-running clock. They were not gated,
+  because the estimate for the bank engines met the power target alone, and their load enable is the input
+  stream's `tvalid`, which would reach a gate 360 ps into the cycle.
+- The ECO stage's check of routed wires against the trunk's double spacing stops the stage on a fault. On run
+  AV's route, ten nets near the trunk routed again as the ECO stage routes them gave 24 faults, and the route
+  stage's own route has 136 such gaps in 48 nets at the trunk's buffer pins, made with the rule in force. An ECO
+  that routes beside the trunk will therefore stop, and the trunk rule would have to stay on for its route.
 - The four-copy stack is timed from flat netlists of the final block, not from the Liberty views.
 - The stack simulation takes fixed feedthrough delays at the ends of their budgets, so it cannot show a lag over
   budget, which the stack timing checks instead.
@@ -115,7 +131,7 @@ sign-off command of this machine, which judges the design against the specificat
 | `make place` | Synthesis, floorplan, power grid, scan flop swap and placement, each stage rerun when its inputs change |
 | `make function` | Bench, coverage and mutants on the RTL |
 | `make stack-commit` | RTL simulation of four stacked copies through broadcast COMMIT writes |
-| `make status-window` | The status copy window of the RTL after an APB reset, swept over release phases and `tuser` offsets, with the testbench's `status_reset` schedule held to it |
+| `make status-window` | The status copy windows of the RTL around an APB reset, swept over release and fall phases and `tuser` offsets, held to the interface specification's windows, with the testbench's `status_reset` schedule held to them |
 | `make final` | Everything after placement: stitching, clock tree, routing, ECO, feedthrough flavours, final database and GDS |
 | `make views` | GDS, netlist, pin order, LEF, Liberty for SS, TT and FF in both modes, SPEF for each corner and SDC for each mode, from the final database |
 | `make signoff` | Everything, then the sign-off command, the project's own scripts, the power breakdown, the stack simulation and the status window sweep |
@@ -138,9 +154,15 @@ sign-off command of this machine, which judges the design against the specificat
   guides, so its route is the block's final one. After the detailed route of every net, it takes up the wires of
   the 74 clock trunk nets and the 51 long feedthrough wires and routes them again on their guides beside the
   kept wires, which keeps the trunk on M5 and M6 and the long wires on their pin tracks.
+- The bank engines' gates are leaf drivers of the core clock tree. The tree is built with their registers on
+  the free-running clock, each gate is cut into clones of at most 12 registers at the centre of their registers,
+  and each clone takes the input net of the leaf buffer that drove most of them. Leaves left with only dummy loads
+  are removed, and the clones of one trunk net get buffers of their own, six to a buffer. The plan gives the
+  method and its reasons.
 - The ECO stage works on that route's extracted wires at both corners: SL swaps of clock leaves whose edge
-  passes 60 ps at SS (a wider buffer only where SL is not enough, with its parent trunk net routed again and
-  listed), buffers only on nets over the 288 ps slew target, setup repair only where setup fails, and hold
+  passes 60 ps at SS, bank engine gates included (a wider buffer or gate only where SL is not enough, with its
+  parent net routed again and listed), the R flavour on a register file gate whose macro pin leads every flop at
+  SS, buffers only on nets over the 288 ps slew target, setup repair only where setup fails, and hold
   buffers only where hold fails, with 25 ps of setup kept. It routes again only the nets whose cells were
   added, moved or given another footprint and the nets whose M1 and M2 wires lie over such a cell, keeps every
   other wire, and stops on any marker that its route leaves. After that route, a net over 272 ps gets the SL
