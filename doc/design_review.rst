@@ -369,7 +369,9 @@ the reviewer showed the cases below.
        drove most of its registers, the clones of one trunk net get buffers of their own, and a clone moves only
        where its registers' arrival comes nearer the mean. The skew bar is 75 ps at every corner, insertion
        340 ps
-     - Own clock tree script, gated registers reported apart at every corner. Run AW: gated 266.3 to 309.3 ps inside 237.4 to 316.0 ps at SS (78.7 ps, the early end at view 1's register files, which the ECO stage's gate swap now moves), 65.7 ps at TT, 59.6 ps at FF
+     - Own clock tree script, gated registers reported apart at every corner. Run AZ: gated 265.6 to 311.4 ps
+       inside 248.5 to 311.6 ps at SS (63.1 ps), 58.1 ps at TT, 56.5 ps at FF; run AW missed 75 ps at SS (78.7 ps)
+       on early register file pins, which the ECO stage's gate swap now moves
    * - DR-20
      - The wrapper's ICGx1 would drive a leaf: into 23 fF it gives 167 ps and a 329 ps edge at SS, against 37 ps
        and 32 ps for a BUFx12 leaf, and the ECO stage's leaf repair skipped gates
@@ -377,7 +379,8 @@ the reviewer showed the cases below.
      - The tree stage sizes every clone for at most 12 registers (ICGx5, ICGx8DC for the held splat). The ECO
        stage's leaf repair takes gate-driven leaves too: the SL flavour first, then ICGx8DC, with the clone's
        clock net listed and routed again
-     - Sign-off ``clocks`` slew at TT and ``electrical`` slew. Run AW: clock pins at most 24.4 ps at TT, worst slew 265.4 ps at SS, no leaf repair needed
+     - Sign-off ``clocks`` slew at TT and ``electrical`` slew. Run AZ: clock pins at most 24.8 ps at TT, worst slew
+       263.8 ps at SS and 249.6 ps at FF, no leaf repair needed
    * - DR-21
      - Without the load multiplexer the held splat's disparity fields come straight from the splat generators'
        registers, while their capture clock comes from a gate of its own, and hold at FF was +5.7 ps. A path
@@ -386,19 +389,23 @@ the reviewer showed the cases below.
      - medium
      - The held splat's clones aim no later than the splat generators' registers and take the faster ICGx8DC,
        and the route stage's hold repair on the global routes covers every path before the detailed route
-     - Hold at FF and the ECO stage's counts. Run AW: hold +5.2 ps at FF, ECO stage added no cell. The held splat still arrives 11 to 46 ps after the splat generators at FF (open)
+     - Hold at FF and the ECO stage's counts. Run AZ: hold +5.2 ps at FF, the ECO stage added no cell. The held
+       splat still arrives 9 to 49 ps after the splat generators at FF, and the route stage's hold buffers carry
+       those paths (open)
    * - DR-22
      - The power estimate took the register files' 28% port duty as the load rate, which counts readout reads too
      - medium
      - The estimate takes the measured duty of each gate's enable on the workload, and each gate's own power
        against the leaf buffer that it replaces. The target is at most 49.75 mW, 1.5 mW under release 1.3
-     - The estimate in the power notes (48.57 mW for the tree as built) and the sign-off power: run AW 49.30 mW with the dummy-only leaves kept (estimate 49.32 mW)
+     - The estimate in the power notes (48.57 mW for the tree as built) and the sign-off power of run AZ, 48.64 mW
+       (run AW, whose tree kept the dummy-only leaves, 49.30 mW against 49.32 mW)
    * - DR-23
      - The readout entry loads every cycle and has no hold multiplexer, so a gate there saves clock power only
      - low
      - It is gated, with ``merge_readout`` as its enable. The entry is read only with ``read_valid``, one cycle
        after its load, so a gate held open there changes no result
-     - ``workload``, equivalence and the RTL match in run AW; the power breakdown's passed fraction of each readout entry gate
+     - ``workload``, equivalence and the RTL match in run AZ; the power breakdown's passed fraction of each readout
+       entry gate (9.7%)
    * - DR-24
      - The five ``load_write`` copies of release 1.3 would drive nothing once the write register loses its
        multiplexer

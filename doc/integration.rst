@@ -4,15 +4,15 @@ Integration notes
 You place four copies of ``viu`` in a column, north to south, so that each copy's south APB pins abut the north
 pins of the copy below. Every forward APB pin on the north edge has its twin on the south edge at the same x, and
 every return pin on the south edge has its twin on the north edge, so the copies connect by abutment with no
-wiring of your own. The figures on this page come from run AV, the release run of release 1.3, and the table in
-Figures of run AV collects them.
+wiring of your own. The figures on this page come from run AZ, the release run of release 1.4, and the table in
+Figures of run AZ collects them.
 
-Release 1.3 runs ``core_clk`` at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps, as release 1.2
-does. Its outline, every pin's position and layer, the 280-cycle latency, the throughput of one pixel every two
+Release 1.4 runs ``core_clk`` at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps, as releases 1.2
+and 1.3 do. Its outline, every pin's position and layer, the 280-cycle latency, the throughput of one pixel every two
 cycles, the port budgets, the APB clock and the stack arithmetic below are those of release 1.1, so a chip built
-for release 1.1 or 1.2 takes release 1.3 in the same place. What changes for you is the Liberty of the six views,
-which is written from the release 1.3 block, the scan chains, and the clock arrivals and slacks in the tables
-below. A block closed at 833 ps also meets 904 ps.
+for release 1.1, 1.2 or 1.3 takes release 1.4 in the same place. What changes for you is the Liberty of the six
+views, which is written from the release 1.4 block, the scan chains, the power, and the clock arrivals and slacks
+in the tables below. A block closed at 833 ps also meets 904 ps.
 
 Stack
 -----
@@ -83,8 +83,8 @@ to 150 ps later against its register clock than copy 0 does. Each copy is signed
 keeps the hold of every copy at least that of copy 0. The design plan derives this window in its section APB
 feedthroughs.
 
-The four-copy stack timing of run AV, from flat netlists with the port wires joined at each abutment, meets setup
-and hold at SS and FF. The table in Figures of run AV gives the lag at each copy, the worst request hold and the
+The four-copy stack timing of run AZ, from flat netlists with the port wires joined at each abutment, meets setup
+and hold at SS and FF. The table in Figures of run AZ gives the lag at each copy, the worst request hold and the
 slack of the bottom copy's read path. That timing clocks the master at copy 0's APB registers and leaves out your
 wiring between copy 0 and the master, which must fit in the read path's slack.
 
@@ -118,7 +118,7 @@ its registers, so you balance ``core_clk`` to the block's insertion delay. The s
 tree to their four ``core_clk`` pins alike. The Liberty views carry the clock tree path of each corner for
 your timer.
 
-.. list-table:: Core clock in run AV (release 1.3)
+.. list-table:: Core clock in run AZ (release 1.4)
    :header-rows: 1
 
    * - Corner
@@ -128,22 +128,22 @@ your timer.
      - Spread from the earliest early arrival
      - Source
    * - SS
-     - 255.6 ps
-     - 326.0 ps
-     - 70.5 ps
-     - 106.2 ps
+     - 248.5 ps
+     - 311.6 ps
+     - 63.1 ps
+     - 101.3 ps
      - Flow corner report at SS, ``check-clock-tree``
    * - TT
-     - 183.5 ps
-     - 246.2 ps
-     - 62.7 ps
-     - 86.9 ps
+     - 176.7 ps
+     - 234.8 ps
+     - 58.1 ps
+     - 83.7 ps
      - Flow corner report at TT, ``check-clock-tree``
    * - FF
-     - 143.1 ps
-     - 203.3 ps
-     - 60.2 ps
-     - 78.5 ps
+     - 136.8 ps
+     - 193.4 ps
+     - 56.5 ps
+     - 75.8 ps
      - Flow corner report at FF, ``check-clock-tree``
    * - Limit
      -
@@ -153,12 +153,14 @@ your timer.
      - Specification
 
 The arrivals are late arrivals at the 4,505 clock pins on ``core_clk``, registers and register files alike, with
-the extracted wires and the derates of the constraints. The earliest and the latest pins are bank engine
-registers. The last column takes the earliest pin's early arrival instead of its late one.
+the extracted wires and the derates of the constraints. The earliest pins are splat generator registers and the
+latest bank engine registers. The 1,560 registers behind the bank engine gates arrive at 265.6 to 311.4 ps at SS,
+195.6 to 234.8 ps at TT and 157.1 to 193.4 ps at FF, inside that window. The last column takes the earliest pin's
+early arrival instead of its late one.
 
-Release 1.3's tree arrives later than release 1.2's (226.8 to 298.4 ps at SS in run AM), because of the bank
-engines' per-field registers and the register file lead, so a top balanced to release 1.2 must be balanced again.
-The Liberty views of run AV agree with its extracted timing within 4.9 ps at SS, 5.3 ps at TT and 5.5 ps at FF.
+Release 1.4's tree arrives earlier than release 1.3's (255.6 to 326.0 ps at SS in run AV), because the bank
+engines' gates stand in for their leaf buffers, so a top balanced to release 1.3 must be balanced again. The
+Liberty views of run AZ agree with its extracted timing within 3.9 ps at SS, 4.3 ps at TT and 4.6 ps at FF.
 
 Resets
 ------
@@ -195,7 +197,7 @@ Power
 The block has one power pin, ``VDD``, and one ground pin, ``VSS``. Each is a set of straps on M9, running north
 to south, and on M8, running east to west over the block's M6 straps.
 
-.. list-table:: Supply pins in the abstract of run AV
+.. list-table:: Supply pins in the abstract of run AZ
    :header-rows: 1
 
    * - Pin
@@ -211,14 +213,14 @@ to south, and on M8, running east to west over the block's M6 straps.
 The straps of the two nets alternate, 5.4 um apart on M9 and 2.7 um apart on M8.
 
 M7 belongs to the chip. The block's only M7 shapes are the landing pads of the via stacks that join its M6 straps
-to M8 and M9, and the abstract blocks M7 at those pads alone. The abstract of run AV has 413 pads of 0.63 by 0.26
+to M8 and M9, and the abstract blocks M7 at those pads alone. The abstract of run AZ has 413 pads of 0.63 by 0.26
 um. The pads stand in 25 columns under the M9 straps, 5.4 um apart, so your M7 wiring can cross the block between
 the columns.
 
 The block's static drop is analysed with ideal supplies on its M9 pin shapes and with each register file taken
-at 2.0 mW. The specification allows 2% per rail, and run AV gives 0.89% on ``VSS`` and 0.97% on ``VDD``. The drop
+at 2.0 mW. The specification allows 2% per rail, and run AZ gives 0.66% on ``VSS`` and 0.78% on ``VDD``. The drop
 of your grid, from the chip's supply to the block's pins, adds to the block's own at every cell. You budget your
-part either as the rest of the 2%, which is 1.11% on ``VSS`` and 1.03% on ``VDD`` for run AV, or within the limit
+part either as the rest of the 2%, which is 1.34% on ``VSS`` and 1.22% on ``VDD`` for run AZ, or within the limit
 that your own level sets for its grid. Connect every M9 strap of each copy, because the analysis feeds them all.
 
 Scan
@@ -226,7 +228,7 @@ Scan
 
 Each copy has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. Chains 0 to 6 hold
 core flops and shift on ``core_clk``. Chain 7 holds the APB flops and shifts on ``apb_pclk_in``, so no chain
-crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run AV gives the length of
+crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run AZ gives the length of
 each chain and which chains invert. A chain inverts when ``scan_out[k]`` gives the complement of the bit that
 entered ``scan_in[k]``.
 
@@ -305,7 +307,7 @@ combinational arc from ``apb_pclk_in`` to ``apb_pclk_out``, so your timer can fo
 
 ``make check-liberty-agree`` compares every arc of the six views with the same path on the routed block, timed
 with the sign-off extraction of that corner and the constraints of that mode, and requires them to agree within 10 ps or 3%, whichever is larger.
-The table in Figures of run AV gives the largest difference at each corner.
+The table in Figures of run AZ gives the largest difference at each corner.
 
 The register file, ``fakeregfile_64x64``, has a typical Liberty view only. The block reads that view at SS and FF
 as well, and at every corner it takes a derate of its own in place of the 5% of every other cell. Its early and
@@ -315,71 +317,71 @@ block's power and static drop, which include the register files' power. No arc o
 ends at a register file, so the views use no register file timing, but the core slack behind them is an
 estimate.
 
-Figures of run AV
+Figures of run AZ
 -----------------
 
-The run record Release sign-off, section Release 1.3 (run AV), describes the run. Figures marked as estimates include the register file.
+The run record Release sign-off, section Release 1.4 (run AZ), describes the run. Figures marked as estimates include the register file.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run AV
+     - Run AZ
      - Source
    * - ``apb_pclk_in`` to ``apb_pclk_out`` at SS
      - 150 ps
-     - 43.7 ps
+     - 43.3 ps
      - ``check-clock-tree``
    * - Forward lag of one copy
      - 0 to 50 ps
-     - 17.6 to 44.3 ps at SS, 9.4 to 22.4 ps at FF
+     - 17.9 to 44.3 ps at SS, 9.6 to 22.0 ps at FF
      - ``check-block-targets``
    * - Return chain, ``_in`` to ``_out`` at SS
      - 400 ps
-     - 170.6 ps
+     - 155.0 ps
      - ``check-block-targets``
    * - Stack lag at copies 1, 2 and 3 at SS
      - 0 to 50, 100 and 150 ps
-     - 14.5 to 41.5, 42.4 to 90.3 and 70.3 to 138.7 ps
+     - 14.9 to 41.6, 43.3 to 90.2 and 71.6 to 139.6 ps
      - ``check-stack-timing``
    * - Stack lag at copies 1, 2 and 3 at FF
      - 0 to 50, 100 and 150 ps
-     - 5.9 to 20.4, 18.3 to 46.7 and 30.0 to 73.0 ps
+     - 6.3 to 19.6, 19.0 to 45.5 and 31.5 to 71.8 ps
      - ``check-stack-timing``
    * - Worst request hold in the stack (copy 0)
      - 0
-     - +56.6 ps at SS, +24.6 ps at FF
+     - +54.7 ps at SS, +24.1 ps at FF
      - ``check-stack-timing``
    * - Bottom copy's read path to the master (copy 3)
      - 0
-     - +4,022.6 ps at SS, +4,413.9 ps at FF
+     - +4,032.0 ps at SS, +4,416.5 ps at FF
      - ``check-stack-timing``
    * - ``core_clk`` setup at SS and hold at FF at 833 ps, estimate
      - 0
-     - +29.9 ps, +5.7 ps
+     - +25.8 ps, +5.2 ps
      - Sign-off ``slack``
    * - Static drop on ``VSS``, estimate
      - 2%
-     - 0.89% (6.2 mV)
+     - 0.66% (4.7 mV)
      - Sign-off ``ir``
    * - Static drop on ``VDD``, estimate
      - 2%
-     - 0.97% (6.8 mV)
+     - 0.78% (5.4 mV)
      - Sign-off ``ir``
    * - Power on the sustained workload at TT, estimate
      -
-     - 51.3 mW at 833 ps (50.8 mW in release 1.2, 48.1 mW in release 1.1 at 904 ps)
+     - 48.6 mW at 833 ps (51.3 mW in release 1.3, 50.8 mW in release 1.2, 48.1 mW in release 1.1 at 904 ps)
      - Sign-off ``power``
    * - Scan chain lengths, chains 0 to 7
      -
-     - 649, 659, 538, 805, 478, 656, 702 and 217 flops
+     - 722, 647, 484, 790, 514, 718, 612 and 217 flops
      - Scan stitching
    * - Inverting scan chains
      -
-     - Chains 0, 1, 3 and 7
+     - Chains 1 and 7
      - Scan stitching
    * - Liberty against the routed block, largest difference
      - 10 ps or 3%
-     - 4.9 ps at SS, 5.3 ps at TT, 5.5 ps at FF, the same in both modes
+     - 3.9 ps at SS, 4.3 ps at TT, 4.6 ps at FF, the same in both modes
      - ``check-liberty-agree``

@@ -560,7 +560,10 @@ arrival less 15 ps. A register file's read data leaves 240 ps after its clock pi
 while its address and data inputs come straight from registers with hundreds of picoseconds to spare, so the lead
 is useful skew. Hung on the leaf itself, as in release 1.1, a macro pin arrived 78 ps after the flops that capture
 its data. The targets are an insertion delay of at most 350 ps at every corner and a skew of at most 80 ps, and the
-lead stays inside both.
+lead stays inside both. The tree stage chooses among whole levels of the tree on its own estimate, and on the
+extracted wires some of view 1's macro pins came out up to 14.5 ps ahead of the earliest flop (run AZ). The ECO
+stage therefore gives such a gate the R flavour, about 17 ps slower in the same outline, where setup keeps its
+goal and hold stays met.
 
 The bank engines' gates are leaf drivers of the core clock tree. The tree is built with their 1,560 registers on
 the free-running clock, so that it has leaves and trunk nets where they stand. Each gate is then cut into clones

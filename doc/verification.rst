@@ -289,8 +289,9 @@ core edge and a clock hop that it cannot make exactly.
 Results
 -------
 
-Release 1.3 runs the bench at the 833 ps of ``design.json``. Its release sign-off run (run AV, commit cf8e444),
-whose bank engine keeps per-field select copies, gave these results:
+Release 1.4 runs the bench at the 833 ps of ``design.json``. Its release sign-off run (run AZ, commit f805410),
+whose bank engines load their held splat, write register and readout entry behind clock gates, gave these
+results:
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +301,9 @@ whose bank engine keeps per-field select copies, gave these results:
    * - ``design``, ``bench``
      - pass, 12 of 12 runs (16 items), latency 280 cycles, 2.0 cycles per pixel
    * - ``coverage``
-     - pass, 100% of 529 lines, 98.4% of 188 branches
+     - pass, 100% of 529 lines, 98.4% of 186 branches
    * - ``mutants``
-     - pass, 30 of 30 over all modules (bar 85%) and 19 of 20 in control logic (bar 70%)
+     - pass, 29 of 30 over all modules (bar 85%) and 19 of 20 in control logic (bar 70%)
    * - ``gatesim``
      - pass, 24 of 24 items on the synthesized and final netlists, from three random starts and all ones
    * - ``equiv``
@@ -316,7 +317,10 @@ whose bank engine keeps per-field select copies, gave these results:
    * - Status window sweep
      - pass at 833 ps, the figures in the table above
 
-The one survivor is the readout request register reset to 1, in the table below. In release 1.2's release run
+The two survivors are the readout request register reset to 1 and the clock inverted at a readout entry gate,
+both in the table below. In release 1.3's release run (run AV, commit cf8e444) the same checks passed, with
+100% of 529 lines and 98.4% of 188 branches, and the mutants caught 30 of 30 over all modules and 19 of 20 in
+control logic, the survivor being the readout request register. In release 1.2's release run
 (run AM, commit e243b35) the bench, coverage (100% of 525 lines, 98.4% of 188 branches), gate-level bench, scan
 shift, four-state check, stack simulation and status window sweep passed too, and the mutants caught 28 of 30 over
 all modules and 19 of 20 in control logic.
@@ -326,8 +330,8 @@ scratch copy of release 1.2, and its cases regenerated, the bench passes all 12 
 simulation fails, as it should, with ``+commit_select=7`` at 833 and 904 ps.
 
 The RTL of release 1.0 was frozen at commit fe61571. Release 1.1 adds the register file clock gates, release 1.2
-its retiming and release 1.3 the bank engine's per-field select copies, which the plan lists among its changes
-after the freeze. In the release sign-off run of release 1.1
+its retiming, release 1.3 the bank engine's per-field select copies and release 1.4 the bank engine's clock
+gates, which the plan lists among its changes after the freeze. In the release sign-off run of release 1.1
 (run AE, 904 ps), the twelve bench
 runs pass on the RTL and on the synthesized and final netlists, coverage reaches 100% of lines and 98.4% of
 branches, and the mutant checks catch 30 of 30 over all modules and 19 of 20 in control logic. The one survivor is

@@ -445,3 +445,40 @@ What the estimate leaves out
 The figures were made by OpenSTA sessions run by hand on run AV's files, outside the flow, so ``make
 power-breakdown`` does not reproduce them. The release 1.4 run's own breakdown will show each clone's share of
 edges, the tree's power and the total.
+
+Release 1.4 (run AZ)
+--------------------
+
+Release 1.4 (run AZ) draws 48.64 mW on the workload at TT, 2.61 mW under release 1.3's 51.25 mW and 1.11 mW under
+the 49.75 mW target. The estimate for the tree as the tree stage builds it was a saving of 2.68 mW (48.57 mW). Run
+AW, whose tree kept the leaves with only dummy loads, drew 49.30 mW against the estimate's 49.32 mW for such a tree.
+By class, from ``runs/power/breakdown_AZ.txt`` against ``runs/power/breakdown_AV.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run AV (mW)
+     - Run AZ (mW)
+   * - Clock tree
+     - 6.105 (934 cells)
+     - 5.339 (806 cells)
+   * - Clock gates
+     - 0.130 (20)
+     - 0.477 (180)
+   * - Registers
+     - 7.737
+     - 5.846
+   * - Combinational
+     - 5.740
+     - 5.448
+   * - Register files (table)
+     - 15.538
+     - 15.533
+   * - Total, with 2.0 mW for each register file
+     - 51.25
+     - 48.64
+
+Each bank engine takes 0.37 to 0.40 mW in run AZ against 0.63 to 0.67 mW in run AV. The held splat and write
+register gates let 18.5% of the clock's edges through and the readout entry gates 9.7%, the enable duties of the
+estimate.

@@ -6,7 +6,8 @@ on the free-running core clock, 2.73 mW at their clock pins, while their outputs
 Release 1.4 puts each engine's held splat (79 bits), write register (64 bits, one gate for each of its five
 fields) and readout entry (52 bits) behind clock gates and builds the gates into the core clock tree as leaf
 drivers. Run AW is the build of the checkout on which the tree stage was worked out, carried on from its route
-stage, and run AX is the clean build of the release commit.
+stage. Runs AX and AY were clean builds of two candidates, stopped in their ECO stages, and run AZ is the clean
+build of the release commit f805410.
 
 The change in the bank engine
 -----------------------------
@@ -223,3 +224,171 @@ Hold stopped at +2.3 ps, short of the 5 ps target, on scan paths from a register
 whose launching register was already RVT. The route stage therefore repairs hold to 15 ps on the global routes.
 The register file swaps gave 249.8 to 264.9 ps at the seven moved macro pins against the earliest flop at
 248.8 ps.
+
+Run AZ, the release run
+-----------------------
+
+Run AZ built commit f805410 from a clean checkout, with an empty build folder and the locked limits beside it,
+from 17:00:57 to 18:26:43 at 8 threads on the whole machine. Its clock tree database is byte-identical to runs
+AX's and AY's. The route stage's hold repair at 15 ps added 992 hold buffers on the global routes (291 at 10 ps in
+run AY), and the detailed route ended with no violation. The ECO stage:
+
+.. code-block:: text
+
+   Routed block: setup 25.4 ps, hold -0.6 ps, 0 slew and 0 capacitance violations
+   Before the route, 1 hold swaps: setup 25.4 ps, hold 5.1 ps
+   0 nets touched by the change and 0 routed again for access to 0 new or changed cells, of 39608 routed signal nets
+   Trunk spacing: no net routed, nothing checked
+   view1_bank\[3\].u_bank/u_sram/u_macro/rclk at 234.0 ps, earliest flop 248.5 ps: gate to R, now 250.0 ps
+   Register file gates given the R flavour: 5
+   After the route, 6 hold swaps: setup 25.8 ps, hold 5.2 ps
+
+``make signoff`` passed every check but ``record``, whose power, synthesized cells and wire length moved out of
+release 1.3's bounds, and every own script. ``--record`` and ``--release`` followed (runs/signoff.rst).
+
+.. code-block:: text
+
+   SIGNOFF FAIL viu (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+   record power_mw 48.643, recorded as 51.251 (within 1.03)
+   OWN CHECKS PASS
+   STACK COMMIT PASS
+   STATUS WINDOW PASS
+
+The own clock tree script, with the gated registers apart:
+
+.. code-block:: text
+
+   SS  note: bank engine gated registers 265.6 to 311.4 ps (1560 pins), all core_clk pins 248.5 to 311.6 ps
+       PASS core_clk skew  63.1 ps, earliest 248.5 ps at u_splat_view1/target_disparity[7]$_DFF_P_/CLK
+   TT  gated 195.6 to 234.8 ps, all 176.7 to 234.8 ps, skew 58.1 ps
+   FF  gated 157.1 to 193.4 ps, all 136.8 to 193.4 ps, skew 56.5 ps
+
+The worst paths and pins of the sign-off command:
+
+.. code-block:: text
+
+   setup/func/SS   +25.8 ps  u_cdc/active_factor_step[2] to u_splat_view1/scene_factor.step_high[19]
+   hold/func/FF    +5.2 ps   view1_bank[0].u_bank/write_data[56] to view1_bank[0].u_bank/u_sram/u_macro/wdata_in[56]
+   output_setup/func/SS +5.8 ps apb_pwdata_in[15] to apb_pwdata_out[15]
+   output_hold/func/FF  +1.6 ps apb_pwdata_in[18] to apb_pwdata_out[18]
+   slew/func/SS    263.8 ps  view0_bank[2].u_bank/_1640_/A
+   slew/func/FF    249.6 ps  normalize_lane[1].u_normalize/_6998_/B
+   slew/func/TT (clock pins) 24.8 ps  view1_bank[2].u_bank/read_entry[2]$_DFF_P_/CLK
+
+The gates and their share of the clock's edges, from ``runs/power/breakdown_AZ.txt`` (one engine shown, the other
+seven alike):
+
+.. code-block:: text
+
+   Clock gate                                                         Registers  Passed fraction
+   view0_bank[0].u_bank/u_held_clock_gate/gate_cell ... gate_cell_6     11 or 12      0.1851
+   view0_bank[0].u_bank/select_copy[0..4].u_write_clock_gate/...         7 to 12      0.1851
+   view0_bank[0].u_bank/u_entry_clock_gate/gate_cell ... gate_cell_4    10 or 11      0.0966
+
+The held splat's registers arrive after the splat generators' at FF (157.1 to 185.7 ps against 136.8 to
+147.7 ps), against the review's aim. Hold there is met by the route stage's hold buffers.
+
+Targets of release 1.4, run AV against run AZ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run AV
+     - Run AZ
+     - Met
+   * - ``core_clk`` setup at SS at least +25 ps
+     - +29.9 ps
+     - +25.8 ps
+     - yes
+   * - Hold at FF at least +5 ps
+     - +5.7 ps
+     - +5.2 ps
+     - yes
+   * - Shift mode, clock gating checks
+     - met
+     - met (sign-off ``slack``, 42 of 42 items)
+     - yes
+   * - Clock pin slew at TT at most 60 ps
+     - 19.3 ps
+     - 24.8 ps
+     - yes
+   * - Worst slew at SS and FF at most 288 ps
+     - 264.7 and 212.6 ps
+     - 263.8 and 249.6 ps
+     - yes
+   * - Skew at most 75 ps at every corner
+     - 70.5, 62.7, 60.2 ps
+     - 63.1, 58.1, 56.5 ps (11.9, 16.9, 18.5 ps of margin)
+     - yes
+   * - Insertion at most 340 ps at every corner
+     - 326.0, 246.2, 203.3 ps
+     - 311.6, 234.8, 193.4 ps (28.4, 105.2, 146.6 ps of margin)
+     - yes
+   * - Gated registers' window
+     -
+     - 265.6 to 311.4, 195.6 to 234.8, 157.1 to 193.4 ps
+     - reported
+   * - Trunk at least 90% on M5 and M6, kept
+     - 91.4%, every wire kept
+     - 92.0% at route and final, 67 trunk nets, none changed
+     - yes
+   * - Window setup at SS at least +4.8 ps, hold at FF at least +1.3 ps
+     - +5.66, +1.41 ps
+     - +5.75, +1.62 ps
+     - yes
+   * - Long wires on their M5 guides
+     - 45 of 51 on track
+     - 45 of 51 on track, the same six strap-bound
+     - yes
+   * - Stack copy 3 lag at most 150 ps
+     - 138.7 ps SS, 73.0 ps FF
+     - 139.6 ps SS, 71.8 ps FF
+     - yes
+   * - Return chain at most 400 ps
+     - 170.6 ps
+     - 155.0 ps
+     - yes
+   * - Power at most 49.75 mW
+     - 51.25 mW
+     - 48.64 mW (estimate 48.57 mW)
+     - yes
+   * - Static IR drop at most 2% per rail
+     - 0.89% VSS, 0.97% VDD
+     - 0.66% VSS, 0.78% VDD
+     - yes
+   * - SLVT at most 32%
+     - 25.9%
+     - 23.3%
+     - yes
+   * - Liberty within 10 ps or 3%
+     - 4.9, 5.3, 5.5 ps
+     - 3.9, 4.3, 4.6 ps
+     - yes
+   * - Pins, twins, layers, outline
+     - pass
+     - unchanged, pass
+     - yes
+   * - Bench, coverage, mutants, gate-level bench
+     - 12 of 12, 529 of 529 lines, 30 of 30 and 19 of 20, 24 of 24
+     - 12 of 12, 529 of 529 lines, 183 of 186 branches, 29 of 30 and 19 of 20, 24 of 24
+     - yes
+   * - DRC, LVS, router
+     - clean
+     - clean
+     - yes
+   * - ECO stage's rerouted nets well under 2%
+     - 0 of 40,601
+     - 0 of 39,608
+     - yes
+   * - Register file read to merge at SS
+     - +44.8 ps
+     - +39.4 ps
+     - reported
+
+What moved against run AV, and why: setup at SS because the clock tree moved and the crossing's step register
+now sets the worst path; hold at FF because of the register file swaps, which the hold swaps took back to the
+goal; power, the registers' share (7.74 to 5.85 mW) and the tree's (6.11 to 5.34 mW) by the gates, against
+0.35 mW more for the gates themselves; the skew and insertion because the gated registers stand inside the window
+and the register file pins behind the earliest flop; the cells because the multiplexers are gone.

@@ -561,6 +561,18 @@ area without the register files.
      - not recorded
      - not recorded
      - :doc:`release14`
+   * - AZ
+     - Release 1.4: clean build of f805410, ``make signoff`` (fails the record only, as release 1.3's figures
+       were recorded), then ``--record`` and ``--release``: SIGNOFF PASS, every target of release 1.4 met,
+       48.64 mW, skew 63.1 ps at SS, ECO stage routes no net again
+     - +25.8 (core_clk); window +5.8 at SS
+     - 0
+     - +5.2 (core_clk, FF); window +1.6 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,373 without the register files (60% with them)
+     - 39,267 placed
+     - :doc:`release14`, :doc:`signoff`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

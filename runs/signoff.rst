@@ -2,7 +2,45 @@ Release sign-off
 ================
 
 Each release is built by ``make signoff`` on a clean checkout of its commit, with an empty build folder and
-the locked limits beside it, so that the lock check applies. Releases 1.0, 1.1, 1.2 and 1.3 are signed off.
+the locked limits beside it, so that the lock check applies. Releases 1.0, 1.1, 1.2, 1.3 and 1.4 are signed off.
+
+Release 1.4 (run AZ)
+--------------------
+
+Run AZ built commit f805410 from a clean checkout, with an empty build folder and the locked limits beside it. It
+started at 17:00:57 and ended at 18:26:43 on one machine at 8 threads, 1 hour 26 minutes in all, with the whole
+machine to itself. ``make signoff`` rebuilt the block from synthesis to GDS and the hand-off views, ran the
+sign-off command, the project's own scripts, the power breakdown, the stack simulation and the status window
+sweep. Every check passed but ``record``, because the power, the synthesized cells and the wire length moved out of
+release 1.3's bounds:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  record       14 of 17 items passed
+   SIGNOFF FAIL viu (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+   OWN CHECKS PASS
+   STACK COMMIT PASS
+   STATUS WINDOW PASS
+
+``signoff run signoff/viu.toml --record`` with its own ``--out`` then wrote the 15 figures to ``runs/signoff.csv``,
+and ``signoff run signoff/viu.toml --release`` with its own ``--out`` gave SIGNOFF PASS with ``rebuilt`` passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS viu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: bench_latency_cycles=280 bench_cycles_per_pixel=2 synth_cells=34440 die_area_um2=12820
+            core_area_um2=12189 cell_area_um2=5372.6 wire_length_um=1.7184e+05 power_mw=48.643 period_ns=0.833
+            setup_slack_ns=0.00575 hold_slack_ns=0.001619
+   PASS  rebuilt      1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS viu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff/pending`` is empty. Run record Release 1.4 gives the figures against run AV, and
+``runs/final/layout_AZ.png`` is the layout.
 
 Release 1.3 (run AV)
 --------------------
