@@ -2,13 +2,14 @@ Glaslyn-VIU design plan
 =======================
 
 Glaslyn-VIU is the view interpolation unit of an eight-camera stereo panorama chip. You receive it as one ASAP7
-hard macro, ``viu``. Release 1.2 clocks it at 833 ps, a faster grade than the specification's 904 ps, in the same
-footprint and with the same pins and latency. Each copy renders one eye's half-panorama of 3,840 by 3,840 pixels at
-30 frames a second, and the chip stacks four copies north to south. A copy takes two rectified source views on its
-west edge, splats every source pixel into two target columns of a per-view accumulation window, and reads the
-finished columns out through a normalizer and a blend to one 32-bit stream on its east edge. An APB slave on its
-own clock holds the configuration. The ports, registers and everything else that you can see from outside are in
-the interface description. This page gives the arithmetic, the schedule and the physical plan.
+hard macro, ``viu``. From release 1.2 on it is clocked at 833 ps (1.2 GHz), a faster grade than the specification's
+904 ps, in the same footprint and with the same pins and latency. Each copy renders one eye's half-panorama of
+3,840 by 3,840 pixels at 30 frames a second, and the chip stacks four copies north to south. A copy takes two
+rectified source views on its west edge, splats every source pixel into two target columns of a per-view
+accumulation window, and reads the finished columns out through a normalizer and a blend to one 32-bit stream on
+its east edge. An APB slave on its own clock holds the configuration. The ports, registers and everything else that
+you can see from outside are in the interface description. This page gives the arithmetic, the schedule, the
+physical plan and the flow.
 
 Data path
 ---------
@@ -469,6 +470,13 @@ shifting, so the register files' contents are not kept through a scan test. Capt
 ``scan_en`` low) sees the same open gates, so a fault on a register file gate's enable pin cannot be caught by a
 scan pattern.
 
+A gate that opens more often than its enable asks changes no result, so no bench run can show it, and only the
+power run sees it.
+
+The input stage's 293 registers, at 17% output activity, stay on the free-running clock. They are not gated,
+because the estimate for the bank engines met the power target alone, and because their load enable is the input
+stream's ``tvalid``, which would reach a gate 360 ps into the cycle.
+
 Reset
 -----
 
@@ -565,18 +573,17 @@ extracted wires some of view 1's macro pins came out up to 14.5 ps ahead of the 
 stage therefore gives such a gate the R flavour, about 17 ps slower in the same outline, where setup keeps its
 goal and hold stays met.
 
-The bank engines' gates are leaf drivers of the core clock tree. The tree is built with their 1,560 registers on
-the free-running clock, so that it has leaves and trunk nets where they stand. Each gate is then cut into clones
-of at most 12 registers, about one leaf's load, each at the centre of its registers. A clone takes its
-registers back from the leaves and its clock from the input net of the leaf buffer that drove most of them, and
-a leaf buffer left without load is removed. The clones on one trunk net are given buffers of their own, six
-clones to a buffer, on the same input net, because a trunk net drives about 14 leaf buffers and 21 clones on one
-net made it and its leaves up to 47 ps late. A clone is an ICGx5, whose clock pin loads its net 1.8 times as much
-as a leaf buffer's input. The held splat's clones are ICGx8DC, about 15 ps faster, because the held splat must
-not arrive after the splat generators' registers, which launch into it with no logic between. The tree stage
-then times the tree and moves a clone to another net of its path to the root only where that brings its
-registers more than 5 ps nearer the mean register arrival. No gate stands behind another gate, which the clock
-tree script checks.
+The bank engines' gates are leaf drivers of the core clock tree. The tree is built with their 1,560 registers on the
+free-running clock, so that it has leaves and trunk nets where they stand. Each gate is then cut into clones of at
+most 12 registers, about one leaf's load, each at the centre of its registers. A clone takes its registers back from
+the leaves and its clock from the input net of the leaf buffer that drove most of them, and a leaf buffer left with
+no load, or with dummy loads only, is removed. The clones on one trunk net are given buffers of their own, six
+clones to a buffer, on the same input net, because a trunk net drives about 14 leaf buffers and 21 clones on one net
+made it and its leaves up to 47 ps late. A clone is an ICGx5, whose clock pin loads its net 1.8 times as much as a
+leaf buffer's input. The held splat's clones are ICGx8DC, about 15 ps faster, because the held splat must not arrive
+after the splat generators' registers, which launch into it with no logic between. The tree stage then times the
+tree and moves a clone to another net of its path to the root only where that brings its registers more than 5 ps
+nearer the mean register arrival. No gate stands behind another gate, which the clock tree script checks.
 
 APB feedthroughs
 ----------------
@@ -625,6 +632,105 @@ The delay cell, the driver and the clock's driver each come in three threshold f
 The window stage keeps, for each output, the pair whose worst margin over the three corners and both windows is
 largest. A margin is the slack less its target, which is +4.8 ps of setup and +1.3 ps of hold in the block's
 window, release 1.2's figures, and 0 in the hop's. The run records give the figures.
+
+Flow
+----
+
+Synthesis runs in OpenROAD-flow-scripts with the hierarchy kept. Every later stage is a Tcl script of the project
+that reads the database of the stage before it and writes its own: floorplan, power grid, scan flop swap,
+placement, scan stitching, clock tree, route, ECO, feedthrough flavours, final database and GDS, and then the
+hand-off views. A stage runs again when the content of one of its inputs changes. The core period is set once, as
+the core clock's ``period_ns`` in ``design.json`` (0.833), and the constraints of both modes, synthesis, the flow,
+the views and both testbenches read it.
+
+The flow is deterministic at 8 threads. Each of these pairs gave the same global routes and the same sign-off
+figures:
+
+* a build from the stitching stage in a separate working tree (run Z) and the clean build of run AA
+* run AD's rebuild from the ECO stage and the clean build of run AE
+* runs AG and AH and the clean builds of runs AI and AM
+* run AU's build, carried forward through four commits, and the clean build of run AV
+
+Runs AX, AY and AZ, clean builds of three commits that differ only after the clock tree stage, gave
+byte-identical clock tree databases.
+
+Scan stitching
+^^^^^^^^^^^^^^
+
+Each scan chain starts and ends beside its ports on the east edge. The stitching stage splits every scan-enable
+leaf of more than 24 SE pins, and the route stage repairs slew to 15% inside the limit, so that no scan net comes
+within 10% of the limit (the run record Back-end runs F and G, runs X to AA).
+
+Route stage
+^^^^^^^^^^^
+
+The route stage builds the APB feedthroughs in their final form and routes with their M5 blockages and guides, so
+its route is the block's final one. Before the detailed route it repairs hold on the global routes to a 15 ps
+margin (992 hold buffers in run AZ). After the detailed route of every net, it takes up the wires of the clock
+trunk nets (74 in release 1.3, 67 in release 1.4) and of the 51 long feedthrough wires and routes them again on
+their guides beside the kept wires, as the sections Clock tree and APB feedthroughs explain. This keeps the trunk
+on M5 and M6 and the long wires on their pin tracks.
+
+The hold margin of the route stage and the goals of the ECO stage rest on the gap between the flow's figures and
+sign-off's measured in run AM, which was 0 for setup, hold and slew. In run AZ the ECO stage's final setup
+(+25.8 ps) and hold (+5.2 ps) equal sign-off's.
+
+ECO stage
+^^^^^^^^^
+
+The ECO stage works on the route's extracted wires at both corners. Its changes are:
+
+* the SL flavour on clock leaves whose edge passes 60 ps at SS, bank engine gates included, and a wider buffer or
+  gate only where SL is not enough, with its parent net routed again and listed
+* the R flavour on a register file gate whose macro pin leads every flop at SS
+* buffers only on nets over the 288 ps slew target, and setup repair only where setup fails
+* threshold flavour swaps for hold, and hold buffers only where hold still fails after them, with 25 ps of setup
+  kept
+
+The release needs no new cell, and the stage routes again only when it has added one. Its route covers the nets
+whose cells were added, moved or given another footprint and the nets whose M1 and M2 wires lie over such a cell,
+and keeps every other wire. Where DRT-1231 stops the route at a pin, the stage takes up that pin's net and routes
+again with it, at most four times in all, and it stops on any marker that its route leaves. After that route, a
+net over 272 ps gets the SL flavour on its driver, and threshold flavour swaps aim at +25 ps setup and +5 ps hold,
+each kept only while the other goal holds. The swaps keep every wire. In run AZ the stage added no cell and routed
+no net.
+
+``repair_design`` on the extracted wires does not see a net over its goal that its own estimate puts under it
+(304.9 ps at SS against 272 ps in run AP). The driver swap after the route mends such a net where its driver is
+not a register.
+
+The route through kept wires is fragile where the route stage left the block dense. On run AU's build, the route
+of four new cells stopped with DRT-1231 on a bank engine's pin, and once that net was routed again too, it ended
+with ten markers in a normalizer under the APB strip after 57 passes. An ECO that has to add cells in those
+corners may fail.
+
+The router reads the trunk's own wires back with 437 double-spacing markers at clock buffer pins, which it allowed
+when it made them, and would rip the trunk up to mend them. The ECO stage therefore lifts the rule from the kept
+trunk nets for its route and gives it back after, and the kept trunk wires lose the rule's marks on their
+segments, though not their shapes (the run record Release 1.3: the route kept by the ECO stage). With the rule
+lifted, a new wire can sit at the default spacing beside a kept trunk wire without a marker, so the stage checks
+the wires that it routed against the trunk's double spacing and stops on a fault. On run AV's route, ten nets near
+the trunk routed again as the ECO stage routes them gave 24 faults, and the route stage's own route has 136 such
+gaps in 48 nets at the trunk's buffer pins, made with the rule in force. Run AY's ECO stage stopped there (93
+faults in 154 nets), so the ECO stage now mends hold by swaps before it adds any buffer. An ECO that must route
+beside the trunk will still stop, and the trunk rule would have to stay on for its route.
+
+Feedthrough flavours and views
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The window stage chooses the feedthrough flavours on the block's constraints and on one hop of a three-copy stack,
+as the section APB feedthroughs derives. Because it chooses among three threshold flavours each for the delay cell,
+the driver and the clock's driver, the window's margins move in steps of about 1 ps. OpenSTA does not time a
+generated clock again after a cell swap in its source path, so the window stage times each flavour of the clock's
+feedthrough driver in a session of its own.
+
+OpenROAD's ``write_timing_model`` writes no arc from a clock input, so the view stage takes the ``apb_pclk_in`` to
+``apb_pclk_out`` arc from a second model written without clocks. It reads the SPEF again with the port loads at
+zero before each model, because the tool otherwise counts each output load twice.
+
+The four-copy stack is timed from flat netlists of the final block with the port wires of each abutment joined,
+not from the Liberty views. The stack simulation takes fixed feedthrough delays at the ends of their budgets, so it
+cannot show a lag over budget, which the stack timing checks instead.
 
 Cell count
 ----------

@@ -1,6 +1,100 @@
 Runs
 ====
 
+Runs are lettered in the order they were made. Each release is signed off by its release run, a clean build
+with an empty build folder and the locked limits beside it.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - Core period
+     - Result
+     - Record
+   * - 1.0
+     - 2b90624
+     - AA
+     - 904 ps
+     - SIGNOFF PASS
+     - :doc:`signoff`
+   * - 1.1
+     - 5c9a7c0
+     - AE
+     - 904 ps
+     - SIGNOFF PASS
+     - :doc:`signoff`, :doc:`backend`
+   * - 1.2
+     - e243b35
+     - AM
+     - 833 ps
+     - SIGNOFF PASS
+     - :doc:`signoff`, :doc:`grade833`
+   * - 1.3
+     - cf8e444
+     - AV
+     - 833 ps
+     - SIGNOFF PASS
+     - :doc:`signoff`, :doc:`release13`
+   * - 1.4
+     - f805410
+     - AZ
+     - 833 ps
+     - SIGNOFF PASS
+     - :doc:`signoff`, :doc:`release14`
+
+Run AE built commit 98f5660. Commit 5c9a7c0, the release commit of release 1.1, adds the ECO stage's swap list to
+the window stage's inputs, and a rebuild of it from the ECO stage gave the same figures.
+
+To build a release, you check out its commit in a working tree of its own with an empty build folder and run
+``make signoff`` there. The sign-off command's ``--record`` run then writes the figures, and its ``--release`` run
+applies the release bars.
+
+The RTL of release 1.0 was frozen at commit fe61571. Release 1.1 adds the register file clock gates, release 1.2
+sets the core period to 833 ps and retimes four path classes within their stages, release 1.3 gives the bank
+engine per-field select copies and keeps the route stage's route through the ECO stage, and release 1.4 gates the
+bank engines' held splat, write register and readout entry. The design plan, section Changes after the freeze,
+gives each change with its reason. The specification, the reference model, the testbench (12 runs), the
+constraints of both modes, the flow to GDS and the hand-off views are complete. Every release keeps release 1.0's
+outline and pin positions, and the latency of 280 cycles.
+
+Release 1.4
+^^^^^^^^^^^
+
+Release 1.4 is the release. It puts each bank engine's held splat, write register and readout entry behind clock
+gates and builds the gates into the core clock tree as leaf drivers, which takes 2.61 mW from release 1.3 on the
+workload (48.64 against 51.25 mW), with every target of release 1.3 kept. ``make signoff`` on a clean checkout of
+f805410, with an empty build folder and the locked limits beside it (run AZ), rebuilt the block from synthesis to
+GDS and the hand-off views. It passed every check of the sign-off command but ``record``, whose figures it moved,
+and every one of the project's own scripts. ``signoff run --record`` then gave SIGNOFF PASS, and so did ``signoff
+run --release`` on the same build. The run record :doc:`release14` gives the work and runs AW to AZ, and
+:doc:`signoff` the release runs.
+
+In run AZ the worst ``core_clk`` path at SS runs from the active interpolation step in the clock crossing into a
+splat generator's factor register, at +25.8 ps. Register file reads into the merge have +39.4 ps at SS, from the
+project's own query on the sign-off extraction (run AV +44.8 ps). The ECO stage gave five register file gates of
+view 1 the R flavour, which moved their macro pins from 234.0 to 242.4 ps up to 250.0 to 259.6 ps, behind the
+earliest flop. Besides those five gate swaps it made seven hold swaps. It added no cell and routed no net again, so
+every one of the 39,608 signal nets keeps the route stage's wire.
+
+The held splat's registers arrive after the splat generators' at FF in run AZ (157.1 to 185.7 ps against 136.8 to
+147.7 ps), although the tree stage aims them no later, because the routed splat generator tree came about 30 ps
+earlier than the tree stage's estimate (run AW). The route stage's hold buffers (992 in run AZ, at a 15 ps margin)
+meet hold on those paths.
+
+Mutants that no input can show survive. In release 1.2 they were a bank's held register with its output inverted,
+a readout request register reset to 1, and a normalizer sum bit stuck at 0 that is never 1. In release 1.3 the
+readout request register alone survived, and in release 1.4 that register and the clock inverted at a readout
+entry gate, which loads the entry half a cycle early with the same value. The verification notes give the
+reasons.
+
+Every run
+---------
+
 One row for each run of the flow that decided something. WNS and TNS are setup at SS in ``func`` with the
 specification's uncertainty and 5% derates (10% on the register files), from the stage named. Hold is at FF and
 needs a built clock tree, so placement runs show none. Overflow is global-route overflow. Area is the standard-cell
