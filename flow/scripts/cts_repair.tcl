@@ -1,7 +1,7 @@
 # Timing repair after the clock tree
 source flow/scripts/settings.tcl
 set_thread_count $thread_count
-read_db $build_dir/6_1_cts_tree.odb
+read_db $build_dir/6_3_scan_order.odb
 source flow/scripts/corners.tcl
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -29,10 +29,17 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
-# Hold gets a margin of 10 ps, because hold inside the block reads a few picoseconds worse when the block is
-# timed flat in the chip.
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+# Repair hold with delay cells, keeping setup at its goal
+# The platform bars the HB delay cells, and the repair then strings BUFx2 buffers, about 15 ps each at FF. The
+# paths left short here are mostly far short: the register files' inputs have a 50 ps hold time, and the west
+# inputs arrive with no input delay at the mean register clock. One HB4xp67 gives about 36 ps at FF, so the
+# delay cells are freed for this repair alone, and the route stage adds the finer steps on its better wires.
+# Hold gets a margin of 10 ps, and setup keeps its 25 ps goal, because an HB4xp67 costs about 73 ps at SS.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 10 -setup_margin 25 -max_buffer_percent 40
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

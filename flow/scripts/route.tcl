@@ -47,10 +47,11 @@ global_route -end_incremental -congestion_report_file $report_dir/7_congestion_r
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold is repaired without taking setup below the 25 ps target, since the flow's extraction of the routed block
-# read the sign-off figure exactly on run AM (+9.5 ps in both). The margin is 15 ps, because the detailed route
-# took up to 10 ps of hold from the scan paths between gated bank engine registers (run AY: repaired to 10 ps on
-# the global routes, -0.2 ps on the extracted wires), and the ECO stage should not have to add buffers there.
-repair_timing -hold -hold_margin 15 -setup_margin 25 -max_buffer_percent 40
+# read the sign-off figure exactly on run AM (+9.5 ps in both). The margins by path class are set in the guard.
+source flow/scripts/hold_guard.tcl
+hold_guard 1
+repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -max_buffer_percent 40
+hold_guard 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_timing.rpt
