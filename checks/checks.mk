@@ -12,7 +12,7 @@ CHECK_NETLIST ?= build/flow/6_final.v
 CHECK_CHAINS ?= build/flow/scan_chains.txt
 OWN_CHECKS := fourstate check-clock-tree check-block-targets check-stack-timing check-liberty-agree check-scan-shift
 
-.PHONY: fourstate own-checks power-breakdown slack-profile $(filter-out fourstate,$(OWN_CHECKS))
+.PHONY: fourstate own-checks power-breakdown hold-buffers slack-profile $(filter-out fourstate,$(OWN_CHECKS))
 
 # Run one check with its log
 define own_check
@@ -57,6 +57,23 @@ check-scan-shift:
 # Break the workload power down by port, unit, class and clock gate, from the sign-off power run
 power-breakdown:
 	$(call own_check,openroad -no_init -exit scripts/power_breakdown.tcl,power_breakdown_run)
+
+# Count the hold buffers of the final block by the stage that added them and the path that they sit on
+# The tree and route stages' databases give the names of their buffers, and the final block is timed at FF on its
+# own extraction, with each buffer's workload power from the sign-off power run.
+HOLD_WORK := build/hold
+hold-buffers:
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; { \
+	  HOLD_DB=$(FLOW_BUILD)/6_cts.odb HOLD_NAMES_ONLY=1 HOLD_OUT=$(HOLD_WORK)/6_cts \
+	    openroad -no_init -exit scripts/hold_buffers.tcl && \
+	  HOLD_DB=$(FLOW_BUILD)/7_1_route.odb HOLD_NAMES_ONLY=1 HOLD_OUT=$(HOLD_WORK)/7_1_route \
+	    openroad -no_init -exit scripts/hold_buffers.tcl && \
+	  HOLD_DB=$(FLOW_BUILD)/6_final.odb HOLD_SPEF=$(FLOW_BUILD)/6_final_FF.spef \
+	    HOLD_STAGES="tree $(HOLD_WORK)/6_cts/names.txt route $(HOLD_WORK)/7_1_route/names.txt" HOLD_STAGE=eco \
+	    HOLD_POWER=build/signoff/viu/power/instances.tsv HOLD_ACTIVITY=build/signoff/viu/activity/activity.tcl \
+	    HOLD_OUT=$(HOLD_WORK)/6_final openroad -no_init -exit scripts/hold_buffers.tcl; \
+	} 2>&1 | tee $(CHECKS_OUT)/hold_buffers.log
 
 # Profile the core clock endpoints below zero by unit and cause
 # A database before routing is timed with estimated wires, and with ideal clocks until the tree is built.

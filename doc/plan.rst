@@ -661,12 +661,54 @@ Each scan chain starts and ends beside its ports on the east edge. The stitching
 leaf of more than 24 SE pins, and the route stage repairs slew to 15% inside the limit, so that no scan net comes
 within 10% of the limit (the run record Back-end runs F and G, runs X to AA).
 
+The stitching stage orders each chain as a serpentine by position, before the clock tree exists. Once the tree is
+built, the scan order stage orders every chain again on the tree's arrivals, with the same flops, ports,
+scan-enable pins and lengths. A link between two flops of one clock net keeps at least 14.7 ps of hold at FF on
+the tree stage's estimate, while a link between two nets fails wherever the capture clock comes late, and in run
+AZ such links carried 1,869 of the 1,883 scan hold buffers. The stage therefore cuts each chain into groups of one
+clock net, a leaf buffer or a gate clone, and keeps each group's flops together in their serpentine order. It
+then moves whole groups, in either direction, to the place in the chain where the scan wire and the estimated
+hold buffers cost least. A link's hold is estimated from the two clock arrivals, the common part of their
+clock paths and the launching flop's own clock-to-output and wire, as read from its present link. A hold buffer
+weighs as much as 30 um of scan wire, and a link must reach the route stage's margin for its capture flop's class.
+A synchronizer's first stage stays followed by its own second stage. The stage writes the chain file that the scan
+shift simulation reads. On run AZ's tree the order cut the estimated scan hold buffers from 1,866 to 86 and added
+5.6 mm of scan wire (about 9.4 to 15.1 mm).
+
+Hold repair
+^^^^^^^^^^^
+
+Hold is repaired twice, by the tree stage on the placement estimate and by the route stage on the global routes,
+and the ECO stage mends what remains on the extracted wires with threshold flavour swaps first. Run AZ's table of
+hold buffers (the run record Hold buffers of run AZ) shows where the 3,728 buffers of release 1.4 came from: 1,883
+on scan links, 884 at register file inputs, 493 between registers and 468 behind input ports.
+
+The register file's Liberty view asks 50 ps of hold at every input (55 ps with its derate), and the west inputs
+arrive at the mean register clock with no input delay, so these paths lack 30 to 60 ps at FF. A BUFx2 gives about
+15 ps there. The tree stage therefore frees the kit's HB delay cells for its hold repair alone, and the resizer
+takes HB4xp67, about 36 ps at FF and 73 ps at SS, where setup keeps its 25 ps goal. The route stage keeps the
+platform's bar and adds the finer BUFx2 steps where the global routes leave a path short.
+
+The route stage's margin follows the measured shift between its global routes' estimate and the extracted
+wires at FF on run AZ's route. The scan links and the D pins of free-running registers read at most 9.0 ps worse
+on the extracted wires, and the gated bank engine registers, the register file inputs and the registers behind
+input ports at most 11.7 ps worse. The repair margin is 14 ps, the first shift and the 5 ps goal, and the clock
+pins of the second class carry 2.7 ps more hold uncertainty while the repair runs (``flow/scripts/hold_guard.tcl``).
+
+The splat generators launch into the held splat with no logic between. Their 734 registers stand behind one gate,
+and the tree builder gave them the earliest arrivals of the core clock (run AZ: 248.5 to 260.3 ps at SS against a
+window of 248.5 to 311.6 ps), while the held splat's clones arrived 11 to 37 ps after them at FF. The aim stage,
+after the tree, puts clock buffers ahead of the splat generators' gate while every path into the held splat stays
+under the gated class's margin at FF, and while the splat generators stay no later than the window's late end at
+SS. It then gives a held splat clone that still misses the margin the SL flavour, where its registers stay inside
+the window. Each buffer makes the splat generators about 23 ps later at SS and 12.5 ps at FF on the estimate.
+
 Route stage
 ^^^^^^^^^^^
 
 The route stage builds the APB feedthroughs in their final form and routes with their M5 blockages and guides, so
-its route is the block's final one. Before the detailed route it repairs hold on the global routes to a 15 ps
-margin (992 hold buffers in run AZ). After the detailed route of every net, it takes up the wires of the clock
+its route is the block's final one. Before the detailed route it repairs hold on the global routes to the margins
+of the section Hold repair (992 hold buffers at a 15 ps margin in run AZ). After the detailed route of every net, it takes up the wires of the clock
 trunk nets (74 in release 1.3, 67 in release 1.4) and of the 51 long feedthrough wires and routes them again on
 their guides beside the kept wires, as the sections Clock tree and APB feedthroughs explain. This keeps the trunk
 on M5 and M6 and the long wires on their pin tracks.

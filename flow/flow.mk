@@ -260,6 +260,7 @@ signoff: $(FLOW_BUILD)/6_final.gds views
 	signoff run signoff/viu.toml --out build/signoff/viu 2>&1 | tee build/signoff_viu.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory stack-commit || status=1; \
 	$(MAKE) --no-print-directory status-window || status=1; \
 	exit $$status

@@ -68,6 +68,23 @@ set ::clock_tree_built 1
 source flow/scripts/constraints.tcl
 source flow/scripts/timing_reports.tcl
 
+# Report the splat generators' and the held splat's clock arrivals on the extracted wires
+# With both corners loaded, a pin's latest arrival is the slow corner's and its earliest the fast corner's.
+set splat_registers [get_cells -hierarchical -filter "ref_name=~SDFH*" u_splat_view*]
+set held_registers [get_cells -hierarchical -filter "ref_name=~SDFH*" *u_bank/held_*]
+foreach {title cells} [list "Splat generators" $splat_registers "Held splat" $held_registers] {
+  set pins [get_pins -of_objects $cells -filter "name==CLK"]
+  foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
+    set values [lmap pin $pins {get_property $pin $property}]
+    puts [format "%s: %d clock pins, %.1f to %.1f ps at %s, mean %.1f ps" $title [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $corner \
+      [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]]
+  }
+}
+set path [find_timing_paths -path_delay min -scenes fast \
+  -from $splat_registers -to [get_pins -of_objects $held_registers -filter "name==D"]]
+puts [format "Splat generators into the held splat: hold %.1f ps at FF" [get_property $path slack]]
+
 # Save a picture of the routed block without the power grid
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $report_dir/7_route.png

@@ -18,20 +18,13 @@ estimate_parasitics -placement
 
 # Set the goal of each link
 # A link must keep 5 ps of hold at FF on the extracted wires, so the order aims at the route stage's repair
-# margin of the link's class, which adds the measured shift to that goal. A link under its goal costs about one
-# hold buffer for each buffer_step picoseconds, and a hold buffer weighs as much as buffer_weight micrometres of
-# scan wire.
+# margin, which adds the measured shift of the scan links to that goal. A link under it costs about one hold
+# buffer for each buffer_step picoseconds, and a hold buffer weighs as much as buffer_weight micrometres of scan
+# wire. Most scan outputs also drive logic, and a long link slows it (run BA: 8.4 ps of setup at SS on a bank
+# engine's write register whose flop led 40 um away), so each micrometre past long_link weighs five.
 source flow/scripts/hold_guard.tcl
-set guarded [dict create]
-foreach name [hold_guard_names] {
-  dict set guarded [string range $name 0 [expr {[string last / $name] - 1}]] 1
-}
-proc link_goal {capture} {
-  if {[dict exists $::guarded $capture]} {
-    return [expr {$::hold_margin + $::guard_uncertainty - 8.0}]
-  }
-  return $::hold_margin
-}
+set link_goal $hold_margin
+set long_link 20.0
 set buffer_step 8.0
 set buffer_weight 30.0
 
@@ -181,17 +174,19 @@ proc distance {a b} {
 }
 proc link_buffers {launch capture} {
   set slack [link_slack $launch $capture]
-  set goal [link_goal $capture]
-  if {$slack >= $goal} {
+  if {$slack >= $::link_goal} {
     return 0
   }
-  return [expr {int(ceil(($goal - $slack) / $::buffer_step))}]
+  return [expr {int(ceil(($::link_goal - $slack) / $::buffer_step))}]
+}
+proc wire_cost {length} {
+  return [expr {$length + 4.0 * max(0.0, $length - $::long_link)}]
 }
 proc link_cost {launch capture} {
   global cost_of place
   set key "$launch $capture"
   if {![info exists cost_of($key)]} {
-    set cost_of($key) [expr {[distance $place($launch) $place($capture)] + $::buffer_weight * [link_buffers $launch $capture]}]
+    set cost_of($key) [expr {[wire_cost [distance $place($launch) $place($capture)]] + $::buffer_weight * [link_buffers $launch $capture]}]
   }
   return $cost_of($key)
 }
@@ -388,11 +383,11 @@ foreach chain $chains {
   set flops [lindex $chain 3]
   foreach inst $flops {
     set slack [get_property [sta::find_pin "[$inst getName]/SI"] slack_min]
-    set kind [expr {$slack >= [link_goal [$inst getName]] ? "at goal" : ($slack >= 0 ? "under goal" : "failing")}]
+    set kind [expr {$slack >= $link_goal ? "at goal" : ($slack >= 0 ? "under goal" : "failing")}]
     dict incr counts $kind
   }
 }
-puts "Scan links at FF on the placement estimate against their class goals: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
+puts "Scan links at FF on the placement estimate against $link_goal ps: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
 report_worst_slack -min
 
 write_db $build_dir/6_3_scan_order.odb
