@@ -329,6 +329,79 @@ the charge of the first buffer's input pin on each run. A hand estimate from ``b
 and by class between 0.161 and 0.201 mW on scan links, 0.045 and 0.078 mW on register to register paths, 0.053 and
 0.100 mW on register file inputs, and 0.108 and 0.142 mW on input ports.
 
+What each fix removes
+---------------------
+
+Before the first full build of release 1.5, each fix was tried on run AZ's own tree database
+(``6_1_cts_tree.odb``) through the tree stage's repair and the route stage's repair on the global routes, and the
+hold cells were counted by the resizer's own lines. These stage trials are run BA of the run table. Its route trials
+stop before the detailed route, so their figures are estimates on the global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree stage
+     - Route stage
+     - Total
+     - Worst hold at FF on the global routes
+   * - Run AZ as built
+     - 2,736 ``BUFx2`` (10 ps)
+     - 992 (15 ps)
+     - 3,728
+     - 
+   * - Scan order alone
+     - 1,544 ``BUFx2`` (10 ps)
+     - 541 (15 ps)
+     - 2,085
+     - +5.1 ps
+   * - Scan order, no hold repair in the tree stage
+     - 0
+     - 133, then blocked by the setup goal
+     - 133
+     - +8.3 ps, 1,250 endpoints under the margin
+   * - Scan order, delay cells in the tree stage
+     - 861 ``HB4xp67`` (10 ps)
+     - not run
+     - 
+     - 
+   * - The same, delay cells in the route stage too
+     - 861
+     - 10, then blocked by the setup goal
+     - 871
+     - +6.4 ps, 616 endpoints under the margin
+   * - Clock aim, scan order, delay cells at 16 ps in the tree stage
+     - 1,283
+     - 68 (16 ps)
+     - 1,351
+     - +16.0 ps
+   * - Clock aim, scan order, delay cells at 10 ps in the tree stage
+     - 642
+     - 460 (16 ps)
+     - 1,102
+     - +15.7 ps
+   * - As committed: clock aim, scan order with its 14 ps goal and long-link weight, delay cells at 10 ps, the
+       route stage's class margins
+     - 652
+     - 565 (14 ps, 16.7 ps for the guarded pins)
+     - 1,217
+     - +14.1 ps
+
+The scan order alone removed 1,192 of the tree stage's buffers and 451 of the route stage's. The delay cells cut the
+tree stage's count by 44% for the same paths, because one ``HB4xp67`` gives the 36 ps that about 2.5 ``BUFx2``
+give. In the route stage they do not serve, since each costs 73 ps at SS and the repair keeps the 25 ps setup goal,
+so it stopped after 10. A repair left to the route stage alone stopped for the same reason. The committed trial's
+1,217 cells split into 458 on scan links, 117 between registers, 472 at register file inputs and 170 behind input
+ports, timed at FF on the global routes' estimate, and 8 of them sit on paths from a splat generator register into
+the held splat.
+
+The power of the buffers that go is estimated from run AZ's table above. The 2,511 cells fewer save about
+2,511 / 3,728 of the 0.367 to 0.521 mW, 0.25 to 0.35 mW, less the difference between an ``HB4xp67`` and the
+``BUFx2`` run that it replaces, which was not measured. The scan order adds 5.4 mm of scan wire, which toggles with
+the launching flops' outputs at 0.128 transitions a cycle, about 0.04 mW at 0.18 fF/um and 0.7 V, and the two
+clock buffers ahead of the splat generators' gate draw about 0.02 mW. The estimate for release 1.5 is therefore
+a saving of 0.2 to 0.3 mW against run AZ's 48.64 mW.
+
 Checks of the script
 --------------------
 
@@ -357,5 +430,5 @@ What was not checked
   not on the sign-off extraction. Its worst core_clk hold at FF there is +5.24 ps (``wdata_in[56]`` of
   view1_bank[0]), and the APB forward window's output hold is +1.62 ps. On 6_cts timed alone at FF the APB
   forward outputs read -28.12 ps, before the route stage builds the feedthroughs. No hold buffer is on those paths.
-- SS was not timed, and the tree stage's repair itself loaded both corners together. A split of the buffers by
-  cause beyond the path classes above (what a scan order or a tree change would remove) was not made here.
+- SS was not timed, and the tree stage's repair itself loaded both corners together. The section What each fix
+  removes counts the fixes by trial, not buffer by buffer.
