@@ -349,7 +349,7 @@ stop before the detailed route, so their figures are estimates on the global rou
      - 2,736 ``BUFx2`` (10 ps)
      - 992 (15 ps)
      - 3,728
-     - 
+     - +5.2 ps on the final block's extracted wires
    * - Scan order alone
      - 1,544 ``BUFx2`` (10 ps)
      - 541 (15 ps)
@@ -363,8 +363,8 @@ stop before the detailed route, so their figures are estimates on the global rou
    * - Scan order, delay cells in the tree stage
      - 861 ``HB4xp67`` (10 ps)
      - not run
-     - 
-     - 
+     - not run
+     - not run
    * - The same, delay cells in the route stage too
      - 861
      - 10, then blocked by the setup goal
