@@ -208,29 +208,41 @@ foreach clone $held_clones {
 }
 puts "Held splat clones given the SL flavour: $fast_clones"
 
-# Give the R flavour to the splat generator registers that launch the paths still under the aim
-# A register's slower flavour keeps its outline and delays its output by a few picoseconds. It is kept only while
-# the register's own setup paths keep 60 ps at SS, where the worst path out of the splat generators had 120 ps
-# before the delay buffers (run AZ).
-set slowed {}
-for {set round 0} {$round < 100} {incr round} {
-  set path [find_timing_paths -path_delay min -scenes fast -from $splat_registers -to $held_inputs]
-  if {[get_property $path slack] >= $hold_aim} {
+# Give the R flavour to the splat generator leaves that launch the paths still under the aim
+# The launching registers are SDFHx1 in R already, and a third buffer ahead of the gate would move every splat
+# generator register a whole stage past the window's late end. The slower flavour of a leaf buffer keeps its
+# outline and delays its own registers by 2 to 3 ps at SS. A leaf may take the window's late end 5 ps further,
+# since run AZ kept 11.9 ps of skew margin at SS.
+set late_end [expr {[lindex [arrival_range $other_pins arrival_max_rise] 2] + 5.0}]
+set slow_leaves {}
+for {set round 0} {$round < 20} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -from $splat_registers -to $held_inputs \
+    -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_aim]
+  set leaves [dict create]
+  foreach path $paths {
+    set launch [sta::sta_to_db_inst [[get_property [lindex [get_property $path points] 0] pin] instance]]
+    set driver [clock_driver [[$launch findITerm CLK] getNet]]
+    if {$driver != "" && [string match BUFx12*_L [[$driver getMaster] getName]]} {
+      dict set leaves [$driver getName] $driver
+    }
+  }
+  if {[dict size $leaves] == 0} {
     break
   }
-  set launch [sta::sta_to_db_inst [get_cells -of_objects [get_property [lindex [get_property $path points] 0] pin]]]
-  if {![string match SDFH*_L [[$launch getMaster] getName]]} {
+  dict for {name driver} $leaves {
+    swap_flavour $driver R
+  }
+  estimate_parasitics -placement
+  if {[lindex [arrival_range $splat_pins arrival_max_rise] 2] > $late_end} {
+    dict for {name driver} $leaves {
+      swap_flavour $driver L
+    }
+    estimate_parasitics -placement
     break
   }
-  swap_flavour $launch R
-  set setup [find_timing_paths -path_delay max -scenes slow -from [get_cells [$launch getName]]]
-  if {$setup != "" && [get_property $setup slack] < 60} {
-    swap_flavour $launch L
-    break
-  }
-  lappend slowed [$launch getName]
+  lappend slow_leaves {*}[dict keys $leaves]
 }
-puts "Splat generator registers given the R flavour: [llength $slowed]"
+puts "Splat generator leaves given the R flavour: [llength $slow_leaves] ([join $slow_leaves {, }])"
 
 # Remove the clone buffers left without a clone
 set removed 0
