@@ -700,18 +700,23 @@ and the tree builder gave them the earliest arrivals of the core clock (run AZ: 
 window of 248.5 to 311.6 ps), while the held splat's clones arrived 11 to 37 ps after them at FF. The aim stage,
 after the tree, puts clock buffers ahead of the splat generators' gate while every path into the held splat stays
 under the gated class's margin at FF, and while the splat generators stay no later than the window's late end at
-SS. It then gives a held splat clone that still misses the margin the SL flavour, where its registers stay inside
-the window. Each buffer makes the splat generators about 23 ps later at SS and 12.5 ps at FF on the estimate.
+SS. Each buffer makes them about 23 ps later at SS and 12.5 ps at FF on the estimate, and two fit. The stage then
+gives a held splat clone that still misses the margin the SL flavour, where its registers stay inside the window,
+and the splat generator leaves that still launch under the margin the R flavour, 2 to 3 ps slower, as long as the
+window's late end moves no more than 5 ps. A clone hung one net nearer the root would be about 20 ps earlier at
+SS, ahead of the window's early end, so the stage makes no such move. On run AZ's tree the aim took the worst
+path into the held splat from -13.4 ps to +16.7 ps at FF, with the splat generators at 325.8 to 341.9 ps at SS
+against a window that ended at 339.7 ps (run BA, on the estimate).
 
 Route stage
 ^^^^^^^^^^^
 
 The route stage builds the APB feedthroughs in their final form and routes with their M5 blockages and guides, so
 its route is the block's final one. Before the detailed route it repairs hold on the global routes to the margins
-of the section Hold repair (992 hold buffers at a 15 ps margin in run AZ). After the detailed route of every net, it takes up the wires of the clock
-trunk nets (74 in release 1.3, 67 in release 1.4) and of the 51 long feedthrough wires and routes them again on
-their guides beside the kept wires, as the sections Clock tree and APB feedthroughs explain. This keeps the trunk
-on M5 and M6 and the long wires on their pin tracks.
+of the section Hold repair (992 hold buffers at a 15 ps margin in run AZ). After the detailed route of every net,
+it takes up the wires of the clock trunk nets (74 in release 1.3, 67 in release 1.4) and of the 51 long feedthrough
+wires and routes them again on their guides beside the kept wires, as the sections Clock tree and APB feedthroughs
+explain. This keeps the trunk on M5 and M6 and the long wires on their pin tracks.
 
 The hold margin of the route stage and the goals of the ECO stage rest on the gap between the flow's figures and
 sign-off's measured in run AM, which was 0 for setup, hold and slew. In run AZ the ECO stage's final setup
