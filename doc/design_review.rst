@@ -418,3 +418,67 @@ the reviewer showed the cases below.
      - Every clone takes its clock from the free-running tree through buffers alone
      - Own clock tree script, item on the bank engine gates, at every corner and mode
 
+
+Cases of the release 1.5 review
+-------------------------------
+
+Release 1.5 takes out most of the hold buffers of release 1.4 by mending their causes: the scan order, the
+splat generators' clock against the held splat, and the route stage's margin. The changed plan and run AZ's hold
+buffer table were reviewed in the same way, and the reviewer showed the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-25
+     - The route stage repairs hold to its margin above zero, so a margin equal to the shift from the global
+       routes to the extracted wires leaves the worst paths near 0 ps against the 5 ps goal. Run AZ read -0.6 ps
+       after a 15 ps repair, so the shift is not run AY's 10 ps
+     - high
+     - The shift was measured by path class on run AZ's route. At the endpoints that the repair left near its
+       margin it was at most 9.8 ps (a held splat D pin), 9.7 ps on other D pins, 8.2 ps at register file inputs
+       and 6.8 ps on scan links, so the margin is 15 ps, the worst class and the 5 ps goal. The ECO stage mends
+       what remains with flavour swaps first
+     - The route stage's hold on the global routes and the extracted wires, and the ECO stage's hold line, in the
+       release run
+   * - DR-26
+     - The routed splat generator tree came about 30 ps earlier than the tree stage's estimate, so a hanging
+       timed on the same estimate keeps the held splat late. Moving the held splat 40 ps earlier at FF would set
+       the skew at about 74 ps
+     - high
+     - The splat generators move later instead, by two clock buffers ahead of their gate, timed at SS and FF. The
+       estimate to extraction difference was measured by group on run AZ: the whole tree reads about 26 to 31 ps
+       earlier at SS when extracted, and the held splat loses about 4 ps of hold at FF against the splat
+       generators, which the aim at the route stage's 15 ps margin covers. Late held clones take the SL flavour and the leaves that launch the last short paths the R
+       flavour
+     - The route stage's report of both groups' arrivals at SS and FF and the hold buffer table's count of buffers
+       from the splat generators into the held splat, in the release run
+   * - DR-27
+     - A link with 15 ps of delay whose capture arrives 12 ps later passes a rule of "later by more than the
+       link's delay", yet with the 8 ps hold uncertainty its slack is about -6 ps. Each run of registers under one
+       clone has an exit into a neighbour, which no order removes
+     - high
+     - The scan order estimates every link's hold slack at FF from the two clock arrivals, the common part of
+       their clock paths and the launching flop's own delay read from its present link, with the uncertainty and
+       derates, against the route stage's 15 ps margin, and counts the exits that still need a buffer
+     - The scan order stage's link counts and the scan-link class of the hold buffer table in the release run, and
+       the scan shift simulation on every chain
+   * - DR-28
+     - The trunk spacing check measures every rectangle, pins included. Run AV's route, made with the rule in
+       force, has 136 gaps in 48 nets at 0.036 um on M2, 134 at the trunk's own clock buffer pins, where every
+       leaf buffer's input is a trunk net
+     - high
+     - See the run record of the ECO route trial
+     - The ECO route trial in the runs folder and the release run's trunk spacing line
+   * - DR-29
+     - The ECO stage swaps flavours first and adds buffers only below 0 ps, so on a route that needs none it
+       routes no net and its spacing check holds of no net
+     - medium
+     - The ECO route is shown on a copy of a routed database with the swaps off and hold buffers added on named
+       nets beside named trunk wires
+     - The ECO route trial in the runs folder

@@ -670,7 +670,8 @@ clock net, a leaf buffer or a gate clone, and keeps each group's flops together 
 then moves whole groups, in either direction, to the place in the chain where the scan wire and the estimated
 hold buffers cost least. A link's hold is estimated from the two clock arrivals, the common part of their
 clock paths and the launching flop's own clock-to-output and wire, as read from its present link. A hold buffer
-weighs as much as 30 um of scan wire, and a link must reach the route stage's margin for its capture flop's class.
+weighs as much as 30 um of scan wire, each micrometre of a link past 20 um weighs five, and a link must reach the
+route stage's hold margin.
 A synchronizer's first stage stays followed by its own second stage. The stage writes the chain file that the scan
 shift simulation reads. On run AZ's tree the order cut the estimated scan hold buffers from 1,866 to 86 and added
 5.6 mm of scan wire (about 9.4 to 15.1 mm).
@@ -689,17 +690,19 @@ arrive at the mean register clock with no input delay, so these paths lack 30 to
 takes HB4xp67, about 36 ps at FF and 73 ps at SS, where setup keeps its 25 ps goal. The route stage keeps the
 platform's bar and adds the finer BUFx2 steps where the global routes leave a path short.
 
-The route stage's margin follows the measured shift between its global routes' estimate and the extracted
-wires at FF on run AZ's route. The scan links and the D pins of free-running registers read at most 9.0 ps worse
-on the extracted wires, and the gated bank engine registers, the register file inputs and the registers behind
-input ports at most 11.7 ps worse. The repair margin is 14 ps, the first shift and the 5 ps goal, and the clock
-pins of the second class carry 2.7 ps more hold uncertainty while the repair runs (``flow/scripts/hold_guard.tcl``).
+The route stage's margin follows the measured shift between its global routes' estimate and the extracted wires
+at FF on run AZ's route (the run record Hold shift of run AZ). The endpoints that its repair left within 5 ps of
+the margin read at most 9.8 ps worse when extracted on a held splat D pin, 9.7 ps on a free-running register's D
+pin, 8.2 ps at a register file input and 6.8 ps on a scan link. Endpoints far above the margin shift by up to
+13.6 ps, but they keep about 40 ps on the estimate. The margin is the worst shift at the margin and the 5 ps goal,
+15 ps, the same as release 1.4's, which was set for another reason. The scan order and the aim stage take the same
+figure as their goal, so that the route stage's repair finds nothing to do on the paths that they mend.
 
 The splat generators launch into the held splat with no logic between. Their 734 registers stand behind one gate,
 and the tree builder gave them the earliest arrivals of the core clock (run AZ: 248.5 to 260.3 ps at SS against a
 window of 248.5 to 311.6 ps), while the held splat's clones arrived 11 to 37 ps after them at FF. The aim stage,
-after the tree, puts clock buffers ahead of the splat generators' gate while every path into the held splat stays
-under the gated class's margin at FF, and while the splat generators stay no later than the window's late end at
+after the tree, puts clock buffers ahead of the splat generators' gate while any path into the held splat stays
+under the route stage's margin at FF, and while the splat generators stay no later than the window's late end at
 SS. Each buffer makes them about 23 ps later at SS and 12.5 ps at FF on the estimate, and two fit. The stage then
 gives a held splat clone that still misses the margin the SL flavour, where its registers stay inside the window,
 and the splat generator leaves that still launch under the margin the R flavour, 2 to 3 ps slower, as long as the

@@ -16,11 +16,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Set the aim
-# Every path from a splat generator register into a held splat register must reach the route stage's hold margin
-# for gated bank engine registers, so that the route stage's repair adds no buffer there.
-source flow/scripts/hold_guard.tcl
+# Every path from a splat generator register into a held splat register must reach the route stage's hold
+# margin, so that the route stage's repair adds no buffer there.
 source flow/scripts/netlist_procs.tcl
-set hold_aim [expr {$hold_margin + $guard_uncertainty - 8.0}]
+set hold_aim $hold_margin
 set delay_master [$db findMaster BUFx12_ASAP7_75t_L]
 set splat_gate [$block findInst u_splat_clock_gate/gate_cell]
 if {$splat_gate == "NULL"} {

@@ -47,11 +47,8 @@ global_route -end_incremental -congestion_report_file $report_dir/7_congestion_r
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold is repaired without taking setup below the 25 ps target, since the flow's extraction of the routed block
-# read the sign-off figure exactly on run AM (+9.5 ps in both). The margins by path class are set in the guard.
-source flow/scripts/hold_guard.tcl
-hold_guard 1
+# read the sign-off figure exactly on run AM (+9.5 ps in both), and to the margin of the settings.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -max_buffer_percent 40
-hold_guard 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_timing.rpt

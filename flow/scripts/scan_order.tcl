@@ -18,11 +18,10 @@ estimate_parasitics -placement
 
 # Set the goal of each link
 # A link must keep 5 ps of hold at FF on the extracted wires, so the order aims at the route stage's repair
-# margin, which adds the measured shift of the scan links to that goal. A link under it costs about one hold
+# margin, which adds the measured shift from the global routes to that goal. A link under it costs about one hold
 # buffer for each buffer_step picoseconds, and a hold buffer weighs as much as buffer_weight micrometres of scan
 # wire. Most scan outputs also drive logic, and a long link slows it (run BA: 8.4 ps of setup at SS on a bank
 # engine's write register whose flop led 40 um away), so each micrometre past long_link weighs five.
-source flow/scripts/hold_guard.tcl
 set link_goal $hold_margin
 set long_link 20.0
 set buffer_step 8.0

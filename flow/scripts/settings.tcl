@@ -32,3 +32,10 @@ set clock_layers M5-M6
 
 # Timing
 set thread_count 8
+
+# Hold repair margin
+# On run AZ's route, the endpoints that the route stage's repair left within 5 ps of its margin read hold at FF at
+# most 9.8 ps worse on the extracted wires than on the global routes' estimate (a held splat D pin), 9.7 ps on a
+# free-running register's D pin, 8.2 ps at a register file input and 6.8 ps on a scan link. The margin is the worst
+# of them and the 5 ps goal.
+set hold_margin 15.0
