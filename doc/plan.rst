@@ -583,7 +583,9 @@ made it and its leaves up to 47 ps late. A clone is an ICGx5, whose clock pin lo
 leaf buffer's input. The held splat's clones are ICGx8DC, about 15 ps faster, because the held splat must not arrive
 after the splat generators' registers, which launch into it with no logic between. The tree stage then times the
 tree and moves a clone to another net of its path to the root only where that brings its registers more than 5 ps
-nearer the mean register arrival. No gate stands behind another gate, which the clock tree script checks.
+nearer the mean register arrival. No gate stands behind another gate, which the clock tree script checks. After
+the tree stage, the aim stage puts two clock buffers ahead of the splat generators' gate and adjusts a few
+flavours, as the section Hold repair explains.
 
 APB feedthroughs
 ----------------
@@ -691,7 +693,7 @@ takes HB4xp67, about 36 ps at FF and 73 ps at SS, where setup keeps its 25 ps go
 platform's bar and adds the finer BUFx2 steps where the global routes leave a path short.
 
 The route stage's margin follows the measured shift between its global routes' estimate and the extracted wires
-at FF on run AZ's route (the run record Hold shift of run AZ). The endpoints that its repair left within 5 ps of
+at FF on run AZ's route (the run record Hold shift from the global routes to the extracted wires). The endpoints that its repair left within 5 ps of
 the margin read at most 9.8 ps worse when extracted on a held splat D pin, 9.7 ps on a free-running register's D
 pin, 8.2 ps at a register file input and 6.8 ps on a scan link. Endpoints far above the margin shift by up to
 13.6 ps, but they keep about 40 ps on the estimate. The margin is the worst shift at the margin and the 5 ps goal,
