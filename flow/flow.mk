@@ -125,19 +125,19 @@ $(FLOW_BUILD)/6_1_cts_tree.odb: $(FLOW_STAMPS)/cts_tree
 
 # Splat generator clock aimed at the held splat, then the scan chains ordered on the tree's arrivals
 $(FLOW_STAMPS)/cts_aim: $(FLOW_BUILD)/6_1_cts_tree.odb FORCE
-	$(call flow_stamp,$< flow/scripts/cts_aim.tcl flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
+	$(call flow_stamp,$< flow/scripts/cts_aim.tcl flow/scripts/tree_constraints.tcl flow/scripts/netlist_procs.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/6_2_cts_aim.odb: $(FLOW_STAMPS)/cts_aim
 	$(call flow_stage,flow/scripts/cts_aim.tcl,6_2_cts_aim)
 
 $(FLOW_STAMPS)/scan_order: $(FLOW_BUILD)/6_2_cts_aim.odb FORCE
-	$(call flow_stamp,$< flow/scripts/scan_order.tcl flow/scripts/corner_libraries.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
+	$(call flow_stamp,$< flow/scripts/scan_order.tcl flow/scripts/tree_constraints.tcl flow/scripts/corner_libraries.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/6_3_scan_order.odb: $(FLOW_STAMPS)/scan_order
 	$(call flow_stage,flow/scripts/scan_order.tcl,6_3_scan_order)
 
 $(FLOW_STAMPS)/cts: $(FLOW_BUILD)/6_3_scan_order.odb FORCE
-	$(call flow_stamp,$< flow/scripts/cts_repair.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
+	$(call flow_stamp,$< flow/scripts/cts_repair.tcl flow/scripts/tree_constraints.tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_STAMPS)/cts
 	$(call flow_stage,flow/scripts/cts_repair.tcl,6_cts)

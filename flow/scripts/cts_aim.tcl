@@ -6,14 +6,7 @@ source flow/scripts/corners.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Estimate the wires as the tree stage does, at both corners
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set ::clock_tree_built 1
-source flow/scripts/constraints.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+source flow/scripts/tree_constraints.tcl
 
 # Set the aim
 # Every path from a splat generator register into a held splat register must reach the route stage's hold
@@ -118,20 +111,11 @@ proc clock_driver {net} {
   }
   return ""
 }
-proc clone_inputs {clone} {
+proc clone_pins {clone pin_name} {
   set pins {}
   foreach iterm [[[$clone findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK"} {
-      lappend pins [get_pins "[[$iterm getInst] getName]/D"]
-    }
-  }
-  return $pins
-}
-proc clone_clock_pins {clone} {
-  set pins {}
-  foreach iterm [[[$clone findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK"} {
-      lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+      lappend pins [get_pins "[[$iterm getInst] getName]/$pin_name"]
     }
   }
   return $pins
@@ -147,7 +131,7 @@ set moves {}
 for {set round 1} {$round <= 3} {incr round} {
   set moved {}
   foreach clone $held_clones {
-    set path [find_timing_paths -path_delay min -scenes fast -from $splat_registers -to [clone_inputs $clone]]
+    set path [find_timing_paths -path_delay min -scenes fast -from $splat_registers -to [clone_pins $clone D]]
     if {$path == "" || [get_property $path slack] >= $hold_aim} {
       continue
     }
@@ -170,7 +154,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set kept 0
   foreach item $moved {
     lassign $item clone from_net
-    set low [lindex [arrival_range [clone_clock_pins $clone] arrival_max_rise] 0]
+    set low [lindex [arrival_range [clone_pins $clone CLK] arrival_max_rise] 0]
     if {$low < $other_floor} {
       set clock_iterm [$clone findITerm CLK]
       $clock_iterm disconnect
@@ -192,13 +176,13 @@ for {set round 1} {$round <= 3} {incr round} {
 set fast_clones 0
 estimate_parasitics -placement
 foreach clone $held_clones {
-  set path [find_timing_paths -path_delay min -scenes fast -from $splat_registers -to [clone_inputs $clone]]
+  set path [find_timing_paths -path_delay min -scenes fast -from $splat_registers -to [clone_pins $clone D]]
   if {$path == "" || [get_property $path slack] >= $hold_aim || ![string match *_L [[$clone getMaster] getName]]} {
     continue
   }
   swap_flavour $clone SL
   estimate_parasitics -placement
-  set low [lindex [arrival_range [clone_clock_pins $clone] arrival_max_rise] 0]
+  set low [lindex [arrival_range [clone_pins $clone CLK] arrival_max_rise] 0]
   if {$low < $other_floor} {
     swap_flavour $clone L
   } else {

@@ -7,18 +7,7 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 set stage 6_cts
 
-# Estimate the wires before the constraints are read
-# The port budgets take the mean arrival at the registers when the file is read, so the tree's wires must
-# be estimated first.
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-
-# Read the constraints with the tree built
-set ::clock_tree_built 1
-source flow/scripts/constraints.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+source flow/scripts/tree_constraints.tcl
 puts "Before repair:"
 report_worst_slack -max
 report_worst_slack -min

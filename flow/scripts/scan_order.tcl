@@ -7,14 +7,8 @@ source flow/scripts/corner_libraries.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Estimate the wires as the tree stage's repair does, and time hold at FF
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set ::clock_tree_built 1
-source flow/scripts/constraints.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Time hold at FF alone, on the tree stage's estimate
+source flow/scripts/tree_constraints.tcl
 
 # Set the goal of each link
 # A link must keep 5 ps of hold at FF on the extracted wires, so the order aims at the route stage's repair
@@ -181,13 +175,21 @@ proc link_buffers {launch capture} {
 proc wire_cost {length} {
   return [expr {$length + 4.0 * max(0.0, $length - $::long_link)}]
 }
+# A link from a splat generator into the held splat weighs ten times, so that no hold buffer lands between them.
 proc link_cost {launch capture} {
   global cost_of place
   set key "$launch $capture"
   if {![info exists cost_of($key)]} {
-    set cost_of($key) [expr {[wire_cost [distance $place($launch) $place($capture)]] + $::buffer_weight * [link_buffers $launch $capture]}]
+    set weight $::buffer_weight
+    if {[splat_to_held $launch $capture]} {
+      set weight [expr {10 * $weight}]
+    }
+    set cost_of($key) [expr {[wire_cost [distance $place($launch) $place($capture)]] + $weight * [link_buffers $launch $capture]}]
   }
   return $cost_of($key)
+}
+proc splat_to_held {launch capture} {
+  return [expr {[string match u_splat_view* $launch] && [string match *u_bank/held_* $capture]}]
 }
 
 # Cut a chain into groups of one clock net each
@@ -328,6 +330,7 @@ foreach chain $chains {
     error "scan order: chain $k lost or gained flops"
   }
   lassign [order_figures $ordered] new_wire new_buffers new_exits
+  lappend new_orders $ordered
   puts [format "Chain %d: %d flops in %d groups, wire %.0f to %.0f um, exits %d to %d, estimated hold buffers %d to %d" \
     $k [llength $ordered] [llength $groups] $old_wire $new_wire $old_exits $new_exits $old_buffers $new_buffers]
 
@@ -378,14 +381,20 @@ puts "Scan link buffers removed: $removed of [dict size $scan_buffers]"
 # Time the new links
 estimate_parasitics -placement
 set counts [dict create]
-foreach chain $chains {
-  set flops [lindex $chain 3]
-  foreach inst $flops {
-    set slack [get_property [sta::find_pin "[$inst getName]/SI"] slack_min]
+set splat_links 0
+foreach ordered $new_orders {
+  set previous ""
+  foreach name $ordered {
+    set slack [get_property [sta::find_pin "$name/SI"] slack_min]
     set kind [expr {$slack >= $link_goal ? "at goal" : ($slack >= 0 ? "under goal" : "failing")}]
     dict incr counts $kind
+    if {$previous != "" && $slack < $link_goal && [splat_to_held $previous $name]} {
+      incr splat_links
+    }
+    set previous $name
   }
 }
+puts "Scan links from a splat generator into the held splat under the goal: $splat_links"
 puts "Scan links at FF on the placement estimate against $link_goal ps: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
 report_worst_slack -min
 
