@@ -672,7 +672,8 @@ clock net, a leaf buffer or a gate clone, and keeps each group's flops together 
 then moves whole groups, in either direction, to the place in the chain where the scan wire and the estimated
 hold buffers cost least. A link's hold is estimated from the two clock arrivals, the common part of their
 clock paths and the launching flop's own clock-to-output and wire, as read from its present link. A hold buffer
-weighs as much as 30 um of scan wire, each micrometre of a link past 20 um weighs five, and a link must reach the
+weighs as much as 30 um of scan wire, and ten times as much on a link from a splat generator into the held splat.
+Each micrometre of a link past 20 um weighs five, because most scan outputs also drive logic. A link must reach the
 route stage's hold margin.
 A synchronizer's first stage stays followed by its own second stage. The stage writes the chain file that the scan
 shift simulation reads. On run AZ's tree the order cut the estimated scan hold buffers from 1,866 to 86 and added

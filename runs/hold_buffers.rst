@@ -380,27 +380,33 @@ stop before the detailed route, so their figures are estimates on the global rou
      - 460 (16 ps)
      - 1,102
      - +15.7 ps
-   * - As committed: clock aim, scan order with its 14 ps goal and long-link weight, delay cells at 10 ps, the
-       route stage's class margins
+   * - Clock aim, scan order with a 14 ps goal and the long-link weight, delay cells at 10 ps, the route stage at
+       14 ps with 2.7 ps more hold uncertainty on the gated, register file and input port clock pins
      - 652
-     - 565 (14 ps, 16.7 ps for the guarded pins)
+     - 565
      - 1,217
      - +14.1 ps
+   * - As committed: the same with one 15 ps margin for the route stage, the scan order and the aim
+     - 659
+     - 210 (15 ps)
+     - 869
+     - +15.0 ps
 
 The scan order alone removed 1,192 of the tree stage's buffers and 451 of the route stage's. The delay cells cut the
 tree stage's count by 44% for the same paths, because one ``HB4xp67`` gives the 36 ps that about 2.5 ``BUFx2``
 give. In the route stage they do not serve, since each costs 73 ps at SS and the repair keeps the 25 ps setup goal,
-so it stopped after 10. A repair left to the route stage alone stopped for the same reason. The committed trial's
-1,217 cells split into 458 on scan links, 117 between registers, 472 at register file inputs and 170 behind input
-ports, timed at FF on the global routes' estimate, and 8 of them sit on paths from a splat generator register into
-the held splat.
+so it stopped after 10. A repair left to the route stage alone stopped for the same reason. The per-pin guard of
+the last trial but one raised the scan links' count, because a link into a gated register then had to reach
+16.7 ps. The committed trial's 869 cells split into 148 on scan links, 93 between registers, 459 at register file
+inputs and 169 behind input ports, timed at FF on the global routes' estimate, and one sat on a scan link from a
+splat generator into the held splat, which the scan order's heavier weight for such links then removed.
 
-The power of the buffers that go is estimated from run AZ's table above. The 2,511 cells fewer save about
-2,511 / 3,728 of the 0.367 to 0.521 mW, 0.25 to 0.35 mW, less the difference between an ``HB4xp67`` and the
+The power of the buffers that go is estimated from run AZ's table above. The 2,859 cells fewer save about
+2,859 / 3,728 of the 0.367 to 0.521 mW, 0.28 to 0.40 mW, less the difference between an ``HB4xp67`` and the
 ``BUFx2`` run that it replaces, which was not measured. The scan order adds 5.4 mm of scan wire, which toggles with
 the launching flops' outputs at 0.128 transitions a cycle, about 0.04 mW at 0.18 fF/um and 0.7 V, and the two
 clock buffers ahead of the splat generators' gate draw about 0.02 mW. The estimate for release 1.5 is therefore
-a saving of 0.2 to 0.3 mW against run AZ's 48.64 mW.
+a saving of 0.2 to 0.35 mW against run AZ's 48.64 mW.
 
 Checks of the script
 --------------------
