@@ -539,7 +539,8 @@ puts "Slow net drivers given the SL flavour: $driver_swaps"
 # The tree stage hangs each register file gate on a tree net by its estimate of the arrivals. In run AW that put
 # four macro pins of view 1 ahead of the earliest flop at SS, by up to 11 ps on the extracted wires, and they set
 # the skew (78.7 ps). The R flavour keeps the gate's outline and wires and makes it about 17 ps slower. A swap is
-# kept only while setup keeps its goal and hold stays met. The later macro pin takes hold from the paths into the
+# kept only while setup keeps its goal, or where setup was already below it, no lower, and hold stays met. In run BB
+# setup stood at 24.3 ps here, before the setup swaps, and a bar at the goal alone kept all twelve leading gates. The later macro pin takes hold from the paths into the
 # register file (ren_in of view1_bank[0] fell from +8.3 to +1.8 ps in run AW), and the hold swaps below take that
 # back on the data side.
 set earliest_flop 1e9
@@ -560,8 +561,9 @@ foreach inst [$block getInsts] {
     if {$arrival >= $earliest_flop || ![string match *_L [[$gate getMaster] getName]]} {
       continue
     }
+    set setup_floor [expr {min($setup_goal, [worst_slack max])}]
     swap_flavour $gate R
-    if {[worst_slack max] < $setup_goal || [worst_slack min] < 0} {
+    if {[worst_slack max] < $setup_floor || [worst_slack min] < 0} {
       swap_flavour $gate L
       puts [format "%s/%s at %.1f ps: gate kept in L, R would cost setup or hold" [$inst getName] $pin $arrival]
       continue
