@@ -535,20 +535,21 @@ foreach net [$block getNets] {
 }
 puts "Slow net drivers given the SL flavour: $driver_swaps"
 
-# Give the R flavour to the register file gates that lead every flop
+# Give the R flavour to the register file gates that lead the skew window
 # The tree stage hangs each register file gate on a tree net by its estimate of the arrivals. In run AW that put
 # four macro pins of view 1 ahead of the earliest flop at SS, by up to 11 ps on the extracted wires, and they set
-# the skew (78.7 ps). The R flavour keeps the gate's outline and wires and makes it about 17 ps slower. A swap is
-# kept only while setup keeps its goal, or where setup was already below it, no lower, and hold stays met. In run BB
-# setup stood at 24.3 ps here, before the setup swaps, and a bar at the goal alone kept all twelve leading gates. The later macro pin takes hold from the paths into the
-# register file (ren_in of view1_bank[0] fell from +8.3 to +1.8 ps in run AW), and the hold swaps below take that
-# back on the data side.
-set earliest_flop 1e9
+# the skew (78.7 ps). The R flavour keeps the gate's outline and wires and makes it about 17 ps slower. A gate takes
+# it where its macro pin arrives more than skew_aim ahead of the latest core clock pin at SS, 5 ps inside the 75 ps
+# skew target. A later macro pin takes hold from the paths into the register file (ren_in of view1_bank[0] fell
+# from +8.3 to +1.8 ps in run AW), and in run BB ten swaps at every pin ahead of the earliest flop left hold at
+# +3.7 ps. A swap is therefore kept only while setup keeps its goal, or where setup was already below it, no
+# more than 0.1 ps lower, and while hold keeps its goal, or no lower where it was below it.
+set skew_aim 70.0
+set latest_pin 0.0
 foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set earliest_flop [expr {min($earliest_flop, [get_property $pin arrival_max_rise])}]
-  }
+  set latest_pin [expr {max($latest_pin, [get_property $pin arrival_max_rise])}]
 }
+set gate_floor [expr {$latest_pin - $skew_aim}]
 set gate_swaps 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -558,20 +559,21 @@ foreach inst [$block getInsts] {
     set gate [macro_clock_gate $inst $pin]
     set macro_pin [get_pins "[$inst getName]/$pin"]
     set arrival [get_property $macro_pin arrival_max_rise]
-    if {$arrival >= $earliest_flop || ![string match *_L [[$gate getMaster] getName]]} {
+    if {$arrival >= $gate_floor || ![string match *_L [[$gate getMaster] getName]]} {
       continue
     }
-    set setup_floor [expr {min($setup_goal, [worst_slack max])}]
+    set setup_floor [expr {min($setup_goal, [worst_slack max]) - 0.1}]
+    set hold_floor [expr {min($hold_goal, [worst_slack min])}]
     swap_flavour $gate R
-    if {[worst_slack max] < $setup_floor || [worst_slack min] < 0} {
+    if {[worst_slack max] < $setup_floor || [worst_slack min] < $hold_floor} {
       swap_flavour $gate L
       puts [format "%s/%s at %.1f ps: gate kept in L, R would cost setup or hold" [$inst getName] $pin $arrival]
       continue
     }
     lappend swaps [list [$gate getName] [[$gate getMaster] getName]]
     incr gate_swaps
-    puts [format "%s/%s at %.1f ps, earliest flop %.1f ps: gate to R, now %.1f ps" [$inst getName] $pin $arrival \
-      $earliest_flop [get_property $macro_pin arrival_max_rise]]
+    puts [format "%s/%s at %.1f ps, latest pin %.1f ps: gate to R, now %.1f ps" [$inst getName] $pin $arrival \
+      $latest_pin [get_property $macro_pin arrival_max_rise]]
   }
 }
 puts "Register file gates given the R flavour: $gate_swaps"
