@@ -667,6 +667,29 @@ area without the register files.
      - 5,373 without the register files (60% with them)
      - 39,267 placed
      - :doc:`release14`, :doc:`signoff`
+   * - BA
+     - Stage trials on run AZ's tree database: aim, scan order, tree stage and route stage repairs to the global
+       routes, no detailed route; the committed trial held 869 hold cells (659 tree, 210 route)
+     - +9.8 (core_clk, global routes)
+     - not judged
+     - +15.0 (core_clk, FF, global routes)
+     - not judged
+     - not routed
+     - not recorded
+     - 36,379 at the route stage
+     - :doc:`release15`, :doc:`hold_buffers`
+   * - BB
+     - Clean build of 1497d3a (per-pin hold guard), ``make signoff``: every check but ``record`` passed, own
+       scripts passed; 1,217 hold cells, 48.31 mW; skew 75.5 ps at SS against 75 ps (view 1's register file
+       clocks early, no gate swapped)
+     - +29.6 (core_clk); window +5.8 at SS
+     - 0
+     - +8.3 (core_clk, FF); window +1.4 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,204 without the register files
+     - 36,731 placed
+     - :doc:`release15`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

@@ -1,0 +1,93 @@
+Release 1.5: hold recovery in the scan order, the clock tree and the route margin
+===============================================================================
+
+Release 1.4 (run AZ) met hold with 3,728 hold buffers, 9.5% of its placed cells. The run record Hold buffers of
+run AZ tables them by stage and path: 1,883 on scan links, 884 at register file inputs, 493 between registers and
+468 behind input ports. Release 1.5 mends the causes in the flow after the clock tree and keeps the RTL, the
+constraints and the testbenches. Run BA is the set of stage trials on run AZ's own tree database. Run BB is a clean
+build of an early candidate (1497d3a) and run BC the clean build of the release commit.
+
+The changes
+-----------
+
+- The scan order stage orders every chain again once the tree is built, in groups of one clock net, on each link's
+  estimated hold slack at FF against the route stage's margin (the plan, section Scan stitching).
+- The aim stage puts two clock buffers ahead of the splat generators' gate, so that they launch into the held
+  splat no earlier than it captures, gives three late held splat clones the SL flavour and the splat generator
+  leaves that still launch short paths the R flavour (the plan, section Hold repair).
+- The tree stage repairs hold with the kit's HB delay cells, which it frees for that repair alone, and the route
+  stage repairs hold with ``BUFx2`` to one 15 ps margin, the worst measured shift near the margin and the 5 ps goal
+  (the run record Hold shift from the global routes to the extracted wires).
+- The ECO stage gives the R flavour only to a register file gate more than 70 ps ahead of the latest core clock pin
+  at SS, and keeps it only while setup and hold keep their goals.
+
+Run BA: stage trials on run AZ's tree
+-------------------------------------
+
+Each trial took run AZ's ``6_1_cts_tree.odb`` through the new stages, the tree stage's repair and the route stage's
+repair on the global routes, and stopped before the detailed route. The run record Hold buffers of run AZ, section
+What each fix removes, gives every trial's counts. Three findings changed the flow:
+
+- The scan order alone took the tree stage's repair from 2,736 to 1,544 buffers. On run AZ's tree a link inside one
+  clock net keeps at least 14.7 ps of hold at FF, and only links between nets fail.
+- An HB4xp67 gives about 36 ps at FF, so the delay cells cut the tree stage's count to 861 for the same paths. In
+  the route stage they stopped the repair after 10 cells, because each costs 73 ps at SS and the repair keeps the
+  25 ps setup goal, so the route stage keeps ``BUFx2``.
+- A per-pin guard of 2.7 ps more hold uncertainty on the gated, register file and input port clock pins raised the
+  count to 1,217, against 869 with one 15 ps margin, because a scan link into a gated register then had to reach
+  16.7 ps.
+
+The first scan order took the worst setup path at the tree stage from +20.1 to +8.4 ps, on a bank engine's write
+register whose flop led a 40 um scan link into the clock crossing. The order now weighs each micrometre past 20 um
+five times, and setup came back to +20.1 ps.
+
+The aim on the tree stage's estimate:
+
+.. code-block:: text
+
+   Splat generator clock with no delay: ... splat generator to held splat hold -13.4 ps at FF
+   Splat generator clock with 1 delay buffers: splat generators 302.1 to 315.8 ps (mean 307.6) at SS ... -1.0 ps at FF
+   Splat generator clock with 2 delay buffers: splat generators 325.6 to 339.3 ps (mean 331.1) at SS ... 11.7 ps at FF
+   Splat generator clock with 3 delay buffers: splat generators 349.0 to 362.7 ps (mean 354.5) at SS ... 24.4 ps at FF
+   Splat generator clock back to 2 delay buffers, past the window: ...
+
+The window's late end at SS was 339.7 ps on that estimate, so two buffers fit and a third does not. A held clone
+one net nearer the root came out ahead of the window's early end at SS in every case, and none moved.
+
+Run BB: clean build of 1497d3a
+------------------------------
+
+Run BB built the candidate with the per-pin guard, at 8 threads from an empty build folder, 22:07 to about 23:40.
+The sign-off command passed every check but ``record``, where the cell area (5,204.2 um2) fell out of release 1.4's
+recorded bounds, and the project's own scripts, the stack simulation and the scan shift simulation on every chain
+passed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL viu (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+   SCAN SHIFT PASS
+   OWN CHECKS PASS
+   PASS  core_clk skew                      75.5 ps, earliest 234.4 ps at view1_bank[3].u_bank/u_sram/u_macro/rclk, limit 80 ps
+
+It held 1,217 hold cells (652 HB4xp67 from the tree stage, 565 ``BUFx2`` from the route stage, none from the ECO
+stage), 36,731 placed cells and 48.31 mW on the workload, with setup +29.6 ps at SS and hold +8.3 ps at FF. It
+missed release 1.4's 75 ps skew target at SS by 0.5 ps. The splat generators were no longer the window's early end,
+and view 1's register file clock pins led it by up to 26 ps. The ECO stage had kept every leading gate in L:
+
+.. code-block:: text
+
+   view1_bank\[3\].u_bank/u_sram/u_macro/rclk at 234.4 ps: gate kept in L, R would cost setup or hold
+   Register file gates given the R flavour: 0
+
+The stage reaches that step before its setup swaps, with setup at 24.3 ps, and it kept a swap only while setup held
+its 25 ps goal. Run again on run BB's route with a floor of the goal or the present setup, it swapped ten gates and
+left hold at +3.7 ps. With the swap limited to gates more than 70 ps ahead of the latest pin, a 0.1 ps tolerance
+on the setup floor and hold held to its goal in the same way, it swapped four gates, moved view1_bank[3]'s read
+clock from 234.3 to 250.3 ps and left setup at +29.5 ps and hold at +7.1 ps, which went into the release commit.
+
+Eight ``BUFx2`` in run BB sat on paths from a splat generator register into the held splat, all added by the route
+stage: on its extracted wires the splat generators arrived at 294.4 to 307.5 ps at SS and 142.3 to 152.2 ps at FF,
+the held splat at 268.0 to 302.8 ps and 133.0 to 154.5 ps, and the worst path between them, with those buffers,
+held +15.3 ps at FF.
+The leaf flavour step of the aim stage, added after run BB started, takes that path to the 15 ps margin on the
+tree stage's estimate.
