@@ -130,8 +130,10 @@ $(FLOW_STAMPS)/cts_aim: $(FLOW_BUILD)/6_1_cts_tree.odb FORCE
 $(FLOW_BUILD)/6_2_cts_aim.odb: $(FLOW_STAMPS)/cts_aim
 	$(call flow_stage,flow/scripts/cts_aim.tcl,6_2_cts_aim)
 
-$(FLOW_STAMPS)/scan_order: $(FLOW_BUILD)/6_2_cts_aim.odb FORCE
-	$(call flow_stamp,$< flow/scripts/scan_order.tcl flow/scripts/tree_constraints.tcl flow/scripts/corner_libraries.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
+$(FLOW_BUILD)/6_2_flop_setup.txt: $(FLOW_BUILD)/6_2_cts_aim.odb
+
+$(FLOW_STAMPS)/scan_order: $(FLOW_BUILD)/6_2_cts_aim.odb $(FLOW_BUILD)/6_2_flop_setup.txt FORCE
+	$(call flow_stamp,$< $(FLOW_BUILD)/6_2_flop_setup.txt flow/scripts/scan_order.tcl flow/scripts/tree_constraints.tcl flow/scripts/corner_libraries.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/6_3_scan_order.odb: $(FLOW_STAMPS)/scan_order
 	$(call flow_stage,flow/scripts/scan_order.tcl,6_3_scan_order)

@@ -260,4 +260,13 @@ check_placement -verbose
 global_connect
 report_aim "Splat generator clock after legalization"
 
+# Write each flop's setup slack at SS for the scan order, which times FF alone
+set channel [open $build_dir/6_2_flop_setup.txt w]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    puts $channel "[$inst getName] [get_property [sta::find_pin "[$inst getName]/QN"] slack_max]"
+  }
+}
+close $channel
+
 write_db $build_dir/6_2_cts_aim.odb

@@ -14,10 +14,23 @@ source flow/scripts/tree_constraints.tcl
 # A link must keep 5 ps of hold at FF on the extracted wires, so the order aims at the route stage's repair
 # margin, which adds the measured shift from the global routes to that goal. A link under it costs about one hold
 # buffer for each buffer_step picoseconds, and a hold buffer weighs as much as buffer_weight micrometres of scan
-# wire. Most scan outputs also drive logic, and a long link slows it (run BA: 8.4 ps of setup at SS on a bank
-# engine's write register whose flop led 40 um away), so each micrometre past long_link weighs five.
+# wire. Most scan outputs also drive logic, and a long link slows it, so each micrometre past long_link weighs
+# five. A flop with less than critical_slack of setup at SS on its output takes no link past critical_link without
+# ten times that weight: in runs BA and BC a 22 um link from a bank engine's write register into the clock
+# crossing took its setup from +20.1 to +8.4 ps, and the tree stage's hold repair then stopped at its setup goal.
 set link_goal $hold_margin
 set long_link 20.0
+set critical_slack 50.0
+set critical_link 5.0
+set channel [open $build_dir/6_2_flop_setup.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  lassign $line name slack
+  if {[string is double -strict $slack] && $slack < $critical_slack} {
+    set critical($name) $slack
+  }
+}
+close $channel
+puts "Flops with less than $critical_slack ps of setup at SS on their output: [array size critical]"
 set buffer_step 8.0
 set buffer_weight 30.0
 
@@ -172,8 +185,12 @@ proc link_buffers {launch capture} {
   }
   return [expr {int(ceil(($::link_goal - $slack) / $::buffer_step))}]
 }
-proc wire_cost {length} {
-  return [expr {$length + 4.0 * max(0.0, $length - $::long_link)}]
+proc wire_cost {launch length} {
+  set cost [expr {$length + 4.0 * max(0.0, $length - $::long_link)}]
+  if {[info exists ::critical($launch)]} {
+    set cost [expr {$cost + 10.0 * max(0.0, $length - $::critical_link)}]
+  }
+  return $cost
 }
 # A link from a splat generator into the held splat weighs ten times, so that no hold buffer lands between them.
 proc link_cost {launch capture} {
@@ -184,7 +201,7 @@ proc link_cost {launch capture} {
     if {[splat_to_held $launch $capture]} {
       set weight [expr {10 * $weight}]
     }
-    set cost_of($key) [expr {[wire_cost [distance $place($launch) $place($capture)]] + $weight * [link_buffers $launch $capture]}]
+    set cost_of($key) [expr {[wire_cost $launch [distance $place($launch) $place($capture)]] + $weight * [link_buffers $launch $capture]}]
   }
   return $cost_of($key)
 }
