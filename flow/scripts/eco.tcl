@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 source flow/scripts/constraints.tcl
 source flow/scripts/feedthrough_wires.tcl
 source flow/scripts/macro_gates.tcl
+source flow/scripts/trunk_spacing.tcl
 
 # Set the goals of the change
 # The flow's extraction of run AM's final block gave exactly the sign-off figures: setup +9.5 ps, hold +5.7 ps
@@ -63,29 +64,6 @@ proc net_pins {net} {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return [lsort $pins]
-}
-# A wire's path leaves out the marks of its segments' spacing rule, which the route below does not write for the
-# kept trunk nets.
-proc wire_path {net} {
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
-    return {}
-  }
-  set path {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lappend path [$decoder getPoint] [[$decoder getLayer] getName]
-    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-      lappend path [[$decoder getTechVia] getName]
-    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-      lappend path [[$decoder getVia] getName]
-    } elseif {$opcode != $odb::dbWireDecoder_RULE} {
-      lappend path $opcode
-    }
-  }
-  return $path
 }
 foreach inst [$block getInsts] {
   set before([$inst getName]) [footprint $inst]
@@ -393,26 +371,15 @@ if {[dict size $touched] + [dict size $access] > 0} {
   feedthrough_draw_guides
   feedthrough_block_m5 detail
 
-  # Route the touched nets, keeping the trunk's wires
+  # Route the touched nets, keeping the trunk's wires and spacing
   # To clear a marker beside a new wire, the router can rip up an untouched net whose pin has no access point in
   # this route, whose pin access covers only the nets without wires, and then it stops with DRT-1231 (runs AN and
   # AT: input A of the XNOR2x1 view0_bank[0].u_bank/_1938_, on net _0132_, under four M2 and eleven M3 wires of
   # other nets). Such a net loses its wire too, is counted with the nets routed for access, and the route starts
-  # again. The trunk's rule, which the route lifts, is given back after a stopped route too.
-  set trunk_rules {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule != "NULL" && [$rule getName] == "clock_trunk"} {
-      lappend trunk_rules [list $net $rule]
-    }
-  }
+  # again.
   set route_log $report_dir/8_eco_route.log
   for {set attempt 1} {[catch {tee -file $route_log "detailed_route_keeping_trunk $report_dir/8_eco_drc.rpt"} error]} \
       {incr attempt} {
-    foreach item $trunk_rules {
-      lassign $item net rule
-      $net setNonDefaultRule $rule
-    }
     set channel [open $route_log]
     set pin_lines [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
@@ -442,9 +409,8 @@ if {[dict size $touched] + [dict size $access] > 0} {
   }
 
   # Stop on routed wires too close to the trunk
-  # The trunk's rule was lifted for the route, so a new wire can sit at the default spacing beside a kept trunk
-  # wire without a marker.
-  source flow/scripts/trunk_spacing.tcl
+  # The route holds the trunk's spacing by obstructions rather than by the rule, so every routed wire is measured
+  # against the trunk again.
   check_trunk_spacing [concat [dict values $touched] [dict values $access]]
 } else {
   puts "Trunk spacing: no net routed, nothing checked"
