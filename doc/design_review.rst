@@ -473,12 +473,20 @@ buffer table were reviewed in the same way, and the reviewer showed the cases be
        force, has 136 gaps in 48 nets at 0.036 um on M2, 134 at the trunk's own clock buffer pins, where every
        leaf buffer's input is a trunk net
      - high
-     - See the run record of the ECO route trial
-     - The ECO route trial in the runs folder and the release run's trunk spacing line
+     - The ECO route holds every kept trunk wire FIXED, so the router neither checks nor rips it up, and frames
+       each of its rectangles on M2 to M6 with obstruction strips one default spacing wide, which cover the M2 around
+       each trunk pin's access via. The check counts a gap on M1 or M2 at a trunk pin apart, where the router
+       narrows the rule itself, and stops on every other gap; it passed on an untouched copy and stopped on a copy
+       with 1 um of M5 0.020 um from a trunk wire
+     - The run record ECO route trials beside the clock trunk: on run AZ's route, the route stage's own wires have
+       128 gaps, all at trunk pins, and ten nets routed again gave 0 markers and 0 faults (41 faults with the rule
+       lifted)
    * - DR-29
      - The ECO stage swaps flavours first and adds buffers only below 0 ps, so on a route that needs none it
        routes no net and its spacing check holds of no net
      - medium
      - The ECO route is shown on a copy of a routed database with the swaps off and hold buffers added on named
        nets beside named trunk wires
-     - The ECO route trial in the runs folder
+     - The run record ECO route trials beside the clock trunk: 20 hold buffers beside four trunk nets, 101 nets
+       routed, 0 markers, 0 faults, every trunk wire's path unchanged (32 faults with the rule lifted). The ECO stage
+       itself did not add a cell in the release run
