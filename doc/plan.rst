@@ -758,15 +758,17 @@ with ten markers in a normalizer under the APB strip after 57 passes. An ECO tha
 corners may fail.
 
 The router reads the trunk's own wires back with 437 double-spacing markers at clock buffer pins, which it allowed
-when it made them, and would rip the trunk up to mend them. The ECO stage therefore lifts the rule from the kept
-trunk nets for its route and gives it back after, and the kept trunk wires lose the rule's marks on their
-segments, though not their shapes (the run record Release 1.3: the route kept by the ECO stage). With the rule
-lifted, a new wire can sit at the default spacing beside a kept trunk wire without a marker, so the stage checks
-the wires that it routed against the trunk's double spacing and stops on a fault. On run AV's route, ten nets near
-the trunk routed again as the ECO stage routes them gave 24 faults, and the route stage's own route has 136 such
-gaps in 48 nets at the trunk's buffer pins, made with the rule in force. Run AY's ECO stage stopped there (93
-faults in 154 nets), so the ECO stage now mends hold by swaps before it adds any buffer. An ECO that must route
-beside the trunk will still stop, and the trunk rule would have to stay on for its route.
+when it made them, and would rip the trunk up to mend them. Until release 1.5 the ECO stage lifted the rule from
+the kept trunk nets for its route, so a new wire could sit at the default spacing beside a trunk wire, and the
+stage's spacing check then stopped it (run AY: 93 faults in 154 nets). The ECO route now holds every kept trunk wire
+FIXED, which the router neither checks nor rips up, and frames each trunk rectangle on M2 to M6 with obstruction
+strips one default spacing wide, so that a new wire at the default spacing from a frame keeps the rule's spacing
+from the trunk. Kept wires of other nets within reach of a frame are held FIXED too. Every wire gets its type back
+and the obstructions go after the route. The check counts a gap on M1 or M2 at a trunk pin apart, because the
+router narrows the rule itself where a trunk net enters its own pins (128 such gaps in the route stage's own wires
+on run AZ), and stops on every other gap. The route of ten nets beside the trunk and of 20 hold buffers beside four
+trunk nets left no marker, no fault and every trunk wire's path unchanged, at about twice the route time of the
+lifted rule (the run record ECO route trials beside the clock trunk).
 
 Feedthrough flavours and views
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
