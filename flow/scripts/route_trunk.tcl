@@ -42,8 +42,32 @@ foreach bterm [$block getBTerms] {
 puts "Long feedthrough wires taken up: $long_count"
 
 # Route the trunk and the long wires again on the rest of the route
+# To clear a marker beside a new wire, the router can rip up a kept net whose pin has no access point in this
+# route, whose pin access covers only the nets without wires, and then it stops with DRT-1231 (run BC's first
+# try: the D pin of a normalizer flop under the APB strip). Such a net loses its wire too and the route starts
+# again, at most four times, as in the ECO stage.
 feedthrough_draw_guides
-detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1
+set route_log $report_dir/7_route_detail.log
+for {set attempt 1} {[catch {tee -file $route_log "detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1"} error]} \
+    {incr attempt} {
+  set channel [open $route_log]
+  set pin_lines [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt == 4 || [llength $pin_lines] == 0} {
+    error "route: the detailed route of the trunk failed ($error)"
+  }
+  set pin_name [lindex $pin_lines end]
+  set separator [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+  if {$inst == "NULL"} {
+    error "route: no cell for the pin $pin_name of DRT-1231"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Trunk route $attempt stopped at $pin_name: [$net getName] routed again for access"
+}
 check_antennas -report_file $report_dir/7_antennas.rpt
 
 # Fill every row between the cells, keeping the taps
