@@ -91,3 +91,56 @@ the held splat at 268.0 to 302.8 ps and 133.0 to 154.5 ps, and the worst path be
 held +15.3 ps at FF.
 The leaf flavour step of the aim stage, added after run BB started, takes that path to the 15 ps margin on the
 tree stage's estimate.
+
+Run BC: build of the release candidate
+--------------------------------------
+
+Run BC started as a clean build of f9a94b0 with an empty build folder at 00:03 and reached the route stage's
+detailed route unchanged. Two earlier starts of the same run were stopped within minutes, when the fixes above
+went in.
+
+.. code-block:: text
+
+   Splat generator leaves given the R flavour: 2 (clkbuf_leaf_41_splat_clock, clkbuf_leaf_40_splat_clock)
+   Splat generator clock: 2 delay buffers, hold into the held splat 16.6 ps at FF against an aim of 15.0 ps
+   Scan links from a splat generator into the held splat under the goal: 0
+   Scan links at FF on the placement estimate against 15.0 ps: failing 17, at goal 4549, under goal 138
+   Hold repair 1: delay cells given back as BUFx2 for setup: 1
+   Hold repair 2: delay cells given back as BUFx2 for setup: 0
+   [INFO RSZ-0032] Inserted 196 hold buffers.
+
+The tree stage put 155 hold cells in (153 ``HB4xp67`` and 2 more in its second pass, one given back as ``BUFx2``),
+with setup at +20.7 ps at SS on its estimate, and the route stage 196 ``BUFx2`` at its 15 ps margin, 351 in all.
+The trunk stage then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin normalize_lane\[1\].u_normalize/sum\[0\]\[34\]$_DFF_P_/D does not have access point
+   Error: route_trunk.tcl, 46 DRT-1231
+
+That is the failure that the ECO stage already mends by taking up the stopped pin's net and routing again, and the
+trunk stage now does the same (2c0b60c). The build was carried on from its route stage's database with that
+commit checked out (``make -o build/flow/7_1_route.odb signoff``), which also holds the ECO route of run BD.
+Run BC is therefore not a clean build of one commit and cannot be a release run.
+
+Run BD: ECO route trials beside the trunk
+-----------------------------------------
+
+Run BD, made on copies of run AZ's route alongside runs BB and BC, tried the ECO stage's new route, which holds the
+kept trunk wires FIXED and frames them with obstruction strips, against the old route with the rule lifted. The run
+record ECO route trials beside the clock trunk gives the method, the named nets and the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Rule lifted, as before
+     - Trunk held and framed
+   * - Ten nets beside the trunk routed again
+     - 0 markers, 41 faults in 7 nets, 14 min 04 s
+     - 0 markers, 0 faults, 67 of 67 trunk paths unchanged, 25 min 23 s
+   * - 20 hold buffers beside four trunk nets, 101 nets routed, swaps off
+     - 0 markers, 32 faults in 7 nets, one kept net changed, 14 min 30 s
+     - 0 markers, 0 faults, 67 of 67 trunk paths unchanged, 0 other nets changed, 25 min 47 s
+
+The ECO stage of run BC, on its own route, added no cell and routed no net, so the new route did not run there.
