@@ -230,7 +230,10 @@ Each copy has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]`` on 
 core flops and shift on ``core_clk``. Chain 7 holds the APB flops and shifts on ``apb_pclk_in``, so no chain
 crosses clocks. Every chain starts and ends beside its ports. The table in Figures of run AZ gives the length of
 each chain and which chains invert. A chain inverts when ``scan_out[k]`` gives the complement of the bit that
-entered ``scan_in[k]``.
+entered ``scan_in[k]``. The flow orders the flops of each chain on the clock tree's arrivals, so the order can
+change from one build to the next while the ports, the lengths and the inversions stay. The chain file of a build
+(``build/flow/scan_chains.txt``) lists every chain's flops from ``scan_in`` to ``scan_out``, and the scan shift
+simulation reads the same file.
 
 .. list-table::
    :header-rows: 1

@@ -53,11 +53,14 @@ estimate, derated by 10%.
 
 The design plan, section Flow, gives the causes of the items that concern the flow.
 
-- Run AZ's margins over release 1.4's own targets are 1 ps or less for `core_clk` setup and hold and for the
-  forward window.
-- In run AZ the held splat's registers arrive after the splat generators' at FF, against the tree stage's aim,
-  and five register file gates of view 1 lead the earliest flop at SS until the ECO stage slows them.
-- An ECO that must add cells where the block is dense, or route beside the clock trunk, may stop (runs AU, AY).
+- Release 1.5 has no clean release run yet. Run BC, its candidate, stopped in the trunk stage on DRT-1231 and was
+  carried on from its route stage to the commit that mends that stop, so release 1.4 stays the release.
+- The ECO stage's route at the trunk's spacing was shown on copies of run AZ's route (run BD) and has not run in a
+  build, because no build since has needed an ECO cell. It takes about twice as long as the route that it replaces.
+- The margins of the APB forward window over its own targets stay near 1 ps, and the flavour steps that set it
+  move by about 1 ps.
+- An ECO that must add cells where the block is dense may stop (run AU), and a new cell under a trunk wire makes
+  the ECO stage route that trunk net again.
 - The ECO stage's `repair_design` misses a net that its own estimate puts under its goal (run AP).
 - The route stage's hold margin and the ECO stage's goals rest on run AM's flow-to-sign-off gap of 0.
 - The DRC deck runs on 36 of the die's 140 windows, as the sign-off command samples them. The other windows were
@@ -90,9 +93,10 @@ sign-off command of this machine, which judges the design against the specificat
 | `make status-window` | The RTL's status copy windows around an APB reset, swept over release and fall phases and `tuser` offsets, held to the interface specification and the testbench's `status_reset` schedule |
 | `make final` | Stitching, clock tree, routing, ECO, feedthrough flavours, final database and GDS |
 | `make views` | GDS, netlist, pin order, LEF, Liberty (SS, TT, FF, both modes), SPEF per corner, SDC per mode |
-| `make signoff` | Everything, then the sign-off command, the project's own scripts, the power breakdown, the stack simulation and the status window sweep |
+| `make signoff` | Everything, then the sign-off command, the project's own scripts, the power breakdown, the hold buffer table, the stack simulation and the status window sweep |
 | `make own-checks` | The project's own sign-off scripts on the final build |
 | `make power-breakdown` | The workload power by register file port, unit, class and clock gate, from the sign-off power run |
+| `make hold-buffers` | Every hold buffer of the final block by the stage that added it and the path that it sits on, with its workload power |
 | `make slack-profile` | The failing or near-failing `core_clk` endpoints of a database by unit and cause (`PROFILE_DB`, `PROFILE_SPEF`, `PROFILE_MARGIN`) |
 | `make cases` | Regenerate the bench cases from the reference model |
 
