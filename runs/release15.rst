@@ -109,9 +109,9 @@ went in.
    Hold repair 2: delay cells given back as BUFx2 for setup: 0
    [INFO RSZ-0032] Inserted 196 hold buffers.
 
-The tree stage put 155 hold cells in (153 ``HB4xp67`` and 2 more in its second pass, one given back as ``BUFx2``),
-with setup at +20.7 ps at SS on its estimate, and the route stage 196 ``BUFx2`` at its 15 ps margin, 351 in all.
-The trunk stage then stopped:
+The resizer's lines read 153 and 2 insertions, and the tree stage's database holds 661 hold cells (660
+``HB4xp67`` and the one given back as ``BUFx2``), with setup at +20.7 ps at SS on its estimate. The route stage
+added 196 ``BUFx2`` at its 15 ps margin. The trunk stage then stopped:
 
 .. code-block:: text
 
@@ -144,3 +144,71 @@ record ECO route trials beside the clock trunk gives the method, the named nets 
      - 0 markers, 0 faults, 67 of 67 trunk paths unchanged, 0 other nets changed, 25 min 47 s
 
 The ECO stage of run BC, on its own route, added no cell and routed no net, so the new route did not run there.
+
+The carried-on build took three routes in the trunk stage, the first two stopped by DRT-1231 at the normalizer pin
+above and at ``view1_bank[2].u_bank/merge_address[1]`` SI. Its ECO stage added no cell, routed no net, gave the R
+flavour to three register file gates of view 1 and found nothing to swap for setup or hold. ``make signoff`` then
+passed every check but ``record`` (the cell area, 5,178.2 um2, fell out of release 1.4's recorded bounds), and every
+one of the project's own scripts, the scan shift simulation on every chain among them:
+
+.. code-block:: text
+
+   SIGNOFF FAIL viu (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+   SCAN SHIFT PASS
+   OWN CHECKS PASS
+   PASS core_clk skew                      74.9 ps, earliest 237.7 ps at view1_bank[2].u_bank/u_sram/u_macro/wclk, limit 80 ps
+   Buffers on paths from a splat generator register into a held splat register: 0 (0.000 mW)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AZ
+     - Run BC
+   * - Hold buffers in the final block
+     - 3,728 (2,736 tree, 992 route)
+     - 857 (661 tree, 196 route, 0 ECO)
+   * - By class: scan link, register to register, register file input, input port
+     - 1,883, 493, 884, 468
+     - 142, 91, 453, 171
+   * - From a splat generator into the held splat
+     - 514
+     - 0
+   * - Their workload power
+     - 0.521 mW
+     - 0.086 mW
+   * - Placed cells
+     - 39,267
+     - 36,367
+   * - Power on the workload at TT
+     - 48.64 mW
+     - 48.29 mW
+   * - ``core_clk`` setup at SS, hold at FF
+     - +25.8 ps, +5.2 ps
+     - +25.8 ps, +6.2 ps
+   * - Skew at SS, TT and FF
+     - 63.1, 58.1 and 56.5 ps
+     - 74.9, 62.4 and 56.0 ps
+   * - Splat generators and held splat at SS after the route
+     - 248.5 to 260.3 ps, 266.1 to 300.7 ps (run AZ's route)
+     - 295.5 to 312.6 ps, 266.8 to 298.2 ps
+   * - The same at FF, early arrivals
+     - 117.5 to 126.2 ps, 131.6 to 154.5 ps
+     - 142.7 to 152.1 ps, 132.1 to 152.9 ps
+   * - Worst hold from the splat generators into the held splat at FF after the route
+     - under 0 without its buffers
+     - +14.3 ps with no buffer
+   * - Register file read to merge, setup at SS
+     - +39.4 ps
+     - +25.8 ps (the worst path, ``view1_bank[2]``'s read data into its write register)
+
+The scan links lost 1,741 buffers, the register file inputs 431, the paths between registers 402 and the input
+ports 297, against the estimate's 2,859 for the committed trial (869 left); 857 are left. The power fell by 0.35 mW,
+the top of the estimate's 0.2 to 0.35 mW. Setup at SS is the same +25.8 ps, now on a register file read, because
+the splat generators arrive later and the worst path of run AZ, into a splat generator's factor register, gained
+from it. The skew at SS rose to 74.9 ps, 0.1 ps under release 1.4's target: the splat generators now set the
+window's late end at 312.6 ps, two of their leaves in R by 2 ps, and two register file gates of view 1 stayed in L,
+because R would cost setup or hold, at 237.7 and 240.0 ps.
+
+Run BC is not a release run, and release 1.4 stays the release until a clean build of main repeats these figures.
+The stages before the trunk stage repeat exactly at 8 threads, as runs BB and BC's trial on the same tree show.

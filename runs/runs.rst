@@ -62,6 +62,16 @@ gives each change with its reason. The specification, the reference model, the t
 constraints of both modes, the flow to GDS and the hand-off views are complete. Every release keeps release 1.0's
 outline and pin positions, and the latency of 280 cycles.
 
+Release 1.5 candidate
+^^^^^^^^^^^^^^^^^^^^^
+
+Main holds release 1.5's flow: the scan order on the clock tree, the splat generators' clock aimed at the held
+splat, delay cells in the tree stage's hold repair, one 15 ps margin for the route stage's, the register file gate
+swaps limited to the gates that lead the skew window, the trunk stage's DRT-1231 retry and the ECO route at the
+trunk's spacing. Its candidate build, run BC, met every target of release 1.4 with 857 hold buffers (3,728 in run
+AZ) and 48.29 mW, but it is not a clean build of one commit, so release 1.5 has no release run yet. The run record
+:doc:`release15` gives the work and runs BA to BD, and :doc:`hold_buffers` the hold buffers of run AZ.
+
 Release 1.4
 ^^^^^^^^^^^
 
@@ -690,6 +700,29 @@ area without the register files.
      - 5,204 without the register files
      - 36,731 placed
      - :doc:`release15`
+   * - BC
+     - Release 1.5 candidate: clean build of f9a94b0 stopped in the trunk stage on DRT-1231, carried on from its
+       route stage to 2c0b60c, ``make signoff``: every check but ``record`` passed, own scripts passed; 857 hold
+       cells, none from a splat generator into the held splat, 48.29 mW, skew 74.9 ps at SS. Not a release run
+     - +25.8 (core_clk); window +5.8 at SS
+     - 0
+     - +6.2 (core_clk, FF); window +1.4 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,178 without the register files (59% with them)
+     - 36,367 placed
+     - :doc:`release15`
+   * - BD
+     - ECO route trials on copies of run AZ's route, trunk held FIXED and framed against the rule lifted: 0
+       markers and 0 spacing faults for 10 nets and for 20 hold buffers (101 nets), every trunk path unchanged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 router markers in both trials
+     - not recorded
+     - not recorded
+     - :doc:`eco_route_trial`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

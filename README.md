@@ -6,45 +6,48 @@ edge, splats every source pixel into two columns of a per-view accumulation wind
 register files, and sends normalized and blended pixels out on its east edge, one every two cycles. An APB slave on
 its own clock holds the configuration.
 
-<img src="runs/final/layout_AZ_small.png" width="420" alt="Routed block">
+<img src="runs/final/layout_BC_small.png" width="420" alt="Routed block">
 
-Release 1.4 (commit f805410) is signed off. Its clean build with `make signoff` (run AZ) passed every check but
-`record`, and the sign-off command's `--record` and `--release` runs then gave SIGNOFF PASS. The core clock runs at
-833 ps (1.2 GHz), a faster grade than the specification's 904 ps (1.106 GHz), in release 1.1's outline with its pins
-and 280-cycle latency. [runs/runs.rst](runs/runs.rst) lists every release and run and tells you how to rebuild a
-release.
+Release 1.4 (commit f805410) is the signed-off release. Its clean build with `make signoff` (run AZ) passed every
+check but `record`, and the sign-off command's `--record` and `--release` runs then gave SIGNOFF PASS. Main holds
+release 1.5's flow, which takes most of the hold buffers out by mending their causes in the scan order, the clock
+tree and the route margin. Its candidate build (run BC) is not a clean build of one commit, so it is not a release
+run. The core clock runs at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps (1.106 GHz), in release
+1.1's outline with its pins and 280-cycle latency. [runs/runs.rst](runs/runs.rst) lists every release and run and
+tells you how to rebuild a release.
 
 ## Targets and results
 
-Release 1.3's figures come from run AV on commit cf8e444, and release 1.4's from run AZ on commit f805410.
-Slacks are the sign-off command's, in `func` with OCV and the specification's uncertainty. Where release 1.4 set a
-target of its own, it is given in parentheses.
+Release 1.4's figures come from run AZ on commit f805410, and release 1.5's candidate's from run BC, a build of
+f9a94b0 carried on from its route stage to 2c0b60c. Slacks are the sign-off command's, in `func` with OCV and the
+specification's uncertainty. Where a release set a target of its own, it is given in parentheses.
 
-| Target | Specification | Release 1.3 (run AV) | Release 1.4 (run AZ) | Source |
+| Target | Specification | Release 1.4 (run AZ) | Release 1.5 (run BC) | Source |
 |---|---|---|---|---|
 | Core period | 904 ps | 833 ps | 833 ps | `design.json`, sign-off `sdc` |
-| core_clk setup | at least 0 at SS (+25 ps) | +29.9 ps SS, +170.3 ps TT, +202.8 ps FF | +25.8 ps SS, +195.0 ps TT, +274.0 ps FF | sign-off `slack` |
-| core_clk hold | at least 0 at FF (+5 ps) | +5.7 ps FF, +11.3 ps TT, +15.5 ps SS | +5.2 ps FF, +12.9 ps TT, +15.0 ps SS | sign-off `slack` |
-| Shift mode | setup and hold at 10 ns | setup +5,602 ps SS, hold +5.7 ps FF | setup +360.7 ps SS at the status request into its synchronizer (run AV +452.4 ps there), hold +5.2 ps FF | sign-off `slack` |
-| APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` (+4.8 ps setup SS, +1.3 ps hold FF) | +5.7 ps setup SS, +1.4 ps hold FF; lag 17.6 to 44.3 ps SS, 9.4 to 22.4 ps FF | +5.8 ps setup SS, +1.6 ps hold FF; lag 17.9 to 44.3 ps SS, 9.6 to 22.0 ps FF | sign-off `slack`, own block target script |
-| Four stacked copies (APB) | request lag 0 to 50 ps a copy (copy 3 at most 150 ps) | copy 3 lag 70.3 to 138.7 ps SS, 30.0 to 73.0 ps FF; request hold at least +56.6 ps SS, +24.6 ps FF | copy 3 lag 71.6 to 139.6 ps SS, 31.5 to 71.8 ps FF; request hold at least +54.7 ps SS, +24.1 ps FF | own stack script |
-| Return chain | 400 ps at SS | 170.6 ps | 155.0 ps | own block target script |
-| Clock feedthrough | 150 ps at SS | 43.7 ps | 43.3 ps | own clock tree script |
+| core_clk setup | at least 0 at SS (+25 ps) | +25.8 ps SS, +195.0 ps TT, +274.0 ps FF | +25.8 ps SS, +184.8 ps TT, +265.5 ps FF | sign-off `slack` |
+| core_clk hold | at least 0 at FF (+5 ps) | +5.2 ps FF, +12.9 ps TT, +15.0 ps SS | +6.2 ps FF, +12.5 ps TT, +16.2 ps SS | sign-off `slack` |
+| Shift mode | setup and hold at 10 ns | setup +360.7 ps SS at the status request into its synchronizer (run AV +452.4 ps there), hold +5.2 ps FF | setup +372.0 ps SS, hold +6.2 ps FF | sign-off `slack` |
+| APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` (+4.8 ps setup SS, +1.3 ps hold FF) | +5.8 ps setup SS, +1.6 ps hold FF; lag 17.9 to 44.3 ps SS, 9.6 to 22.0 ps FF | +5.8 ps setup SS, +1.4 ps hold FF; lag 17.5 to 44.2 ps SS, 9.4 to 21.8 ps FF | sign-off `slack`, own block target script |
+| Four stacked copies (APB) | request lag 0 to 50 ps a copy (copy 3 at most 150 ps) | copy 3 lag 71.6 to 139.6 ps SS, 31.5 to 71.8 ps FF; request hold at least +54.7 ps SS, +24.1 ps FF | copy 3 lag 70.4 to 140.7 ps SS, 30.5 to 70.9 ps FF; request hold at least +53.8 ps SS, +18.8 ps FF | own stack script |
+| Return chain | 400 ps at SS | 155.0 ps | 153.9 ps | own block target script |
+| Clock feedthrough | 150 ps at SS | 43.3 ps | 43.8 ps | own clock tree script |
 | Throughput, latency | 1 pixel every 2 cycles, at most 288 cycles | 2.0, 280 | 2.0, 280 | bench `workload` |
-| Power on the workload at TT | at most 62 mW (49.75 mW) | 51.25 mW | 48.64 mW (estimate 48.57 mW) | sign-off `power`, power breakdown |
-| Insertion and skew, SS | 350 ps, 80 ps (340 ps, 75 ps) | 255.6 to 326.0 ps, 70.5 ps | 248.5 to 311.6 ps, 63.1 ps (28.4 and 11.9 ps of margin); gated registers 265.6 to 311.4 ps | own clock tree script |
-| Insertion and skew, TT | 350 ps, 80 ps (340 ps, 75 ps) | 183.5 to 246.2 ps, 62.7 ps | 176.7 to 234.8 ps, 58.1 ps (105.2 and 16.9 ps of margin); gated registers 195.6 to 234.8 ps | own clock tree script |
-| Insertion and skew, FF | 350 ps, 80 ps (340 ps, 75 ps) | 143.1 to 203.3 ps, 60.2 ps | 136.8 to 193.4 ps, 56.5 ps (146.6 and 18.5 ps of margin); gated registers 157.1 to 193.4 ps | own clock tree script |
-| Clock pin slew at TT | 60 ps | 19.3 ps | 24.8 ps | sign-off `clocks` |
-| Clock trunk | LVT on M5 and M6 (at least 90%) | 91.4% at the route stage and in the final block, every trunk wire kept | 92.0% at the route stage and in the final block, every one of the 67 trunk nets kept | own block target script |
-| Outline | 3:2 at 54% | 138.672 x 92.448 um; 60.6% routed with the register files | unchanged; 60% routed with the register files | sign-off `placement` |
-| Cells | about 50,000 planned | 36,853 synthesized, 40,329 placed | 34,440 synthesized, 39,267 placed | sign-off `size`, `placement` |
-| SLVT | at most 32% of cells | 25.9% | 23.3% | own block target script |
-| Slew | 320 ps at every pin (288 ps) | 264.7 ps at SS, 212.6 ps at FF | 263.8 ps at SS, 249.6 ps at FF | sign-off `electrical` |
-| Static IR drop | 2% per rail, 2.0 mW per register file | 0.89% VSS, 0.97% VDD | 0.66% VSS, 0.78% VDD | sign-off `ir` |
-| DRC, LVS | clean | 0 DRC violations in the sampled windows, 0 router violations, LVS pass | the same | sign-off `drc`, `routing`, `lvs` |
-| Liberty against extracted timing | 10 ps or 3% | every arc of both modes within 4.9 ps at SS, 5.3 ps at TT and 5.5 ps at FF | every arc of both modes within 3.9 ps at SS, 4.3 ps at TT and 4.6 ps at FF | own Liberty script |
-| Pins, layers | as specified | 330 pins and 87 north and south pairs, no fault; signals on M2 to M6 | the same | own block target script |
+| Power on the workload at TT | at most 62 mW (48.64 mW) | 48.64 mW (estimate 48.57 mW) | 48.29 mW (estimate 48.29 to 48.44 mW) | sign-off `power`, power breakdown |
+| Insertion and skew, SS | 350 ps, 80 ps (340 ps, 75 ps) | 248.5 to 311.6 ps, 63.1 ps (28.4 and 11.9 ps of margin); gated registers 265.6 to 311.4 ps | 237.7 to 312.6 ps, 74.9 ps (27.4 and 0.1 ps of margin); gated registers 266.5 to 309.7 ps | own clock tree script |
+| Insertion and skew, TT | 350 ps, 80 ps (340 ps, 75 ps) | 176.7 to 234.8 ps, 58.1 ps (105.2 and 16.9 ps of margin); gated registers 195.6 to 234.8 ps | 174.3 to 236.7 ps, 62.4 ps (103.3 and 12.6 ps of margin); gated registers 195.1 to 233.7 ps | own clock tree script |
+| Insertion and skew, FF | 350 ps, 80 ps (340 ps, 75 ps) | 136.8 to 193.4 ps, 56.5 ps (146.6 and 18.5 ps of margin); gated registers 157.1 to 193.4 ps | 140.0 to 196.1 ps, 56.0 ps (143.9 and 19.0 ps of margin); gated registers 156.2 to 193.8 ps | own clock tree script |
+| Clock pin slew at TT | 60 ps | 24.8 ps | 24.5 ps | sign-off `clocks` |
+| Clock trunk | LVT on M5 and M6 (at least 90%) | 92.0% at the route stage and in the final block, every one of the 67 trunk nets kept | 69 trunk nets, 92.2% at the route stage and in the final block, every trunk wire kept (69 in the final block, 0 listed) | own block target script |
+| Outline | 3:2 at 54% | unchanged; 60% routed with the register files | unchanged; 59% routed with the register files | sign-off `placement` |
+| Cells | about 50,000 planned (at most 37,500 placed) | 34,440 synthesized, 39,267 placed | 34,440 synthesized, 36,367 placed | sign-off `size`, `placement` |
+| Hold buffers | (at most 1,500; none from a splat generator into the held splat) | 3,728 (2,736 tree, 992 route); 514 from a splat generator into the held splat | 857; 0 from a splat generator into the held splat | `make hold-buffers` |
+| SLVT | at most 32% of cells | 23.3% | 24.9% | own block target script |
+| Slew | 320 ps at every pin (288 ps) | 263.8 ps at SS, 249.6 ps at FF | 262.8 ps at SS, 258.0 ps at FF | sign-off `electrical` |
+| Static IR drop | 2% per rail, 2.0 mW per register file | 0.66% VSS, 0.78% VDD | 0.67% VSS, 0.75% VDD | sign-off `ir` |
+| DRC, LVS | clean | 0 DRC violations in the sampled windows, 0 router violations, LVS pass | 0 DRC violations in the sampled windows, 0 router violations, LVS pass | sign-off `drc`, `routing`, `lvs` |
+| Liberty against extracted timing | 10 ps or 3% | every arc of both modes within 3.9 ps at SS, 4.3 ps at TT and 4.6 ps at FF | every arc of both modes within 10 ps or 3% (largest -3.7 ps) | own Liberty script |
+| Pins, layers | as specified | 330 pins and 87 north and south pairs, no fault; signals on M2 to M6 | 330 pins and 87 north and south pairs, no fault; signals on M2 to M6 | own block target script |
 
 The register file has a typical-only Liberty view, so every timing, power and drop figure that includes it is an
 estimate, derated by 10%.
