@@ -105,14 +105,7 @@ sign-off command of this machine, which judges the design against the specificat
 
 ## Layout of the repository
 
-| Folder | Content |
-|---|---|
-| `rtl/`, `models/` | SystemVerilog RTL, one module per file, and the register file's simulation model |
-| `model/` | Reference model, its unit tests and the case generator |
-| `tb/`, `tests/cases/` | Self-checking testbench, four-copy stack testbench, and the generated bench cases |
-| `constraints/` | SDC by mode |
-| `flow/` | Synthesis settings and the flow's Tcl stages |
-| `scripts/`, `checks/` | Floorplan and scan check, power breakdown, slack profile, and the project's own sign-off scripts |
-| `signoff/` | Sign-off configuration and the specification's limits |
-| `doc/` | Plan, interface, pin order, review table, verification, integration |
-| `runs/` | Run table and records |
+The RTL is in `rtl/` with the register file's model in `models/`, the reference model in `model/`, the testbenches
+in `tb/` with their cases in `tests/cases/`, the constraints in `constraints/`, the flow's stages in `flow/`, the
+project's own scripts in `scripts/` and `checks/`, the sign-off configuration in `signoff/`, the documents in
+`doc/` and the run records in `runs/`.
