@@ -690,8 +690,11 @@ on scan links, 884 at register file inputs, 493 between registers and 468 behind
 The register file's Liberty view asks 50 ps of hold at every input (55 ps with its derate), and the west inputs
 arrive at the mean register clock with no input delay, so these paths lack 30 to 60 ps at FF. A BUFx2 gives about
 15 ps there. The tree stage therefore frees the kit's HB delay cells for its hold repair alone, and the resizer
-takes HB4xp67, about 36 ps at FF and 73 ps at SS, where setup keeps its 25 ps goal. The route stage keeps the
-platform's bar and adds the finer BUFx2 steps where the global routes leave a path short.
+takes HB4xp67, about 36 ps at FF and 73 ps at SS, where setup keeps its 25 ps goal. A delay cell on a register's
+output that also feeds logic can cost far more at SS (152 ps into 5 fF in run BC's first try), so the stage gives
+such a cell back as a BUFx2, leaves its net alone and repairs again. The route stage keeps the platform's bar and
+adds the finer BUFx2 steps where the global routes leave a path short. Run BC ended with 661 cells from the tree
+stage and 196 from the route stage.
 
 The route stage's margin follows the measured shift between its global routes' estimate and the extracted wires
 at FF on run AZ's route (the run record Hold shift from the global routes to the extracted wires). The endpoints that its repair left within 5 ps of
