@@ -60,8 +60,8 @@ The design plan, section Flow, gives the causes of the items that concern the fl
   carried on from its route stage to the commit that mends that stop, so release 1.4 stays the release.
 - The ECO stage's route at the trunk's spacing was shown on copies of run AZ's route (run BD) and has not run in a
   build, because no build since has needed an ECO cell. It takes about twice as long as the route that it replaces.
-- The margins of the APB forward window over its own targets stay near 1 ps, and the flavour steps that set it
-  move by about 1 ps.
+- Run BC's margins over release 1.4's targets are 0.1 ps for the skew at SS (74.9 ps, set by the splat generators'
+  late end and two register file gates of view 1 kept in L) and about 1 ps for setup and the forward window.
 - An ECO that must add cells where the block is dense may stop (run AU), and a new cell under a trunk wire makes
   the ECO stage route that trunk net again.
 - The ECO stage's `repair_design` misses a net that its own estimate puts under its goal (run AP).
