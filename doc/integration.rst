@@ -186,8 +186,8 @@ interface description specifies both resets in its section Resets, and its figur
      - An APB access may start in the cycle after the release. Its ``PREADY`` comes once the synchronizer has
        released the APB domain, three APB cycles later at most.
 
-``m_axis_tvalid`` stays low from the first edge of a core reset until the first output pixel of the frame that
-follows it. While the APB domain is in reset, a selected copy holds ``PREADY`` low, which extends the access until
+``m_axis_tvalid`` is low from the first ``core_clk`` edge after ``frame_rstn_in`` falls, and unknown before the
+first ``core_clk`` edge after power-up, until the first output pixel of the frame that follows the reset. While the APB domain is in reset, a selected copy holds ``PREADY`` low, which extends the access until
 the reset ends. The bottom copy sees a release up to 600 ps after the top copy, three feedthroughs of at most
 200 ps, so a first ``tuser`` at least 101 core cycles after the release at copy 0 starts a frame in every copy.
 

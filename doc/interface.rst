@@ -151,8 +151,9 @@ pin stands at the same x as its south twin.
      - Return chain towards the bus master
 
 The return chain is a combinational OR. Each ``_out`` bit is the OR of its ``_in`` bit and this copy's own bit. The
-own bits are driven from registers and are low unless this copy is selected, so the chain adds one OR gate and the
-wires between the pins. The forward ``_out`` ports are buffered copies of their ``_in`` ports.
+own bits are driven from registers and, from the first ``apb_pclk_in`` edge after power-up, are low unless this copy
+is selected, so the chain adds one OR gate and the wires between the pins. The forward ``_out`` ports are buffered
+copies of their ``_in`` ports.
 
 Input streams
 -------------
@@ -200,9 +201,10 @@ Early frame start
 A view 0 pixel with ``tuser`` in a column other than 0 is dropped and counted in ``EARLY_TUSER``, with no ``tlast``
 check. The timebase then runs the rest of the line with every slot empty, so that the readout clears the window and
 the output line still has 3,840 pixels at the fixed latency. Every pixel from the early ``tuser`` to the end of the
-flush is ignored and not counted. After the flush the block ignores every pixel until the next ``tuser`` on a view 0
-pixel, which starts a frame. One frame of the source is lost, so that the stitcher sees four copies that
-restart together on the following frame.
+flush is ignored and not counted. A view 1 pixel in the cycle of a view 0 ``tuser``, early or ending a wait, counts
+in ``OFF_SLOT``. After the flush the block ignores every pixel until the next ``tuser`` on a view 0 pixel, which
+starts a frame. One frame of the source is lost, so that the stitcher sees four copies that restart together on the
+following frame.
 
 Output stream
 -------------
@@ -229,8 +231,8 @@ carries ``tlast``. ``m_axis_tvalid`` is low in every other cycle. The output has
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Unused bits read 0 and writes to them are ignored. The slave
-adds one wait state to every transfer, so ``PREADY`` rises in the second cycle of the access phase at the latest.
+The registers are 32 bits wide at word addresses. Unused bits read 0 and writes to them are ignored. Outside an
+APB reset the slave adds exactly one wait state, so ``PREADY`` rises in the second cycle of the access phase.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +293,11 @@ read-only register also completes with ``PSLVERR`` high and changes nothing. ``C
 
 ``STATUS[31:16]`` and the three error counters are copies that the core sends to the APB side at every frame start,
 so they lag the core by up to one frame. A copy reaches the registers within four APB cycles after its ``tuser``.
-The frame count counts frame starts since the last core reset, including the one that made the copy, and wraps.
-``STATUS[0]`` is live on the APB side.
+Each copy includes the errors of its frame start's own cycle. A core reset leaves the last copy in the registers
+until the first frame start after it sends a new one. A copy that has not reached the registers when
+``frame_rstn_in`` falls may be lost, and the registers then keep the copy before it. The frame count counts frame
+starts since the last core reset, including the one that made the copy, and wraps. ``STATUS[0]`` is live on the APB
+side.
 
 An APB reset is the exception. The first frame start while ``apb_presetn_in`` is low, or up to 13 cycles before it
 falls, has its copy sent after the reset, and that copy reaches the registers within four APB cycles after
@@ -314,11 +319,12 @@ The core renders with an active set of the three configuration values. Software 
 1. Write ``FACTOR_START``, ``FACTOR_STEP`` and ``DEPTH_TOL`` (in any order, and only those that change).
 2. Write ``COMMIT``. This copies the three registers into a queue register at once and sets ``STATUS[0]``.
 3. The block sends the queued set to the core, which copies it into its active set at the next frame start and
-   acknowledges it. ``STATUS[0]`` clears when the acknowledge has returned and nothing is queued.
+   acknowledges it. The acknowledge returns within four APB cycles after that frame start. ``STATUS[0]`` then
+   clears unless a set is queued, which takes effect at the next frame start.
 
 Every pixel of a frame uses one active set. A ``COMMIT`` written while an earlier set is still on its way is held
 in the queue register, and a later ``COMMIT`` replaces it, so the core gets the earlier set and then the latest
-queued one, each at a frame start. Register writes after a ``COMMIT`` never reach the set that it queued.
+queued one at the next frame start. Register writes after a ``COMMIT`` never reach the set that it queued.
 
 A ``COMMIT`` takes effect at the first frame start that comes at least 2 us after the write, provided that
 ``STATUS[0]`` was clear before the write and at least three APB cycles after the last fall of ``frame_rstn_in``.
@@ -357,9 +363,10 @@ Collisions
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a reset synchronizer of their own domain. No port
-takes a transfer while the logic behind it is in reset. ``PREADY`` stays low for a selected copy while the APB
-domain is in reset, which extends the access until the reset ends.
+Both resets are asserted asynchronously and released through a reset synchronizer of their own domain. The registers
+behind each synchronizer take their reset values at the next edge of its clock. No port takes a transfer while the
+logic behind it is in reset. ``PREADY`` stays low for a selected copy while the APB domain is in reset, which
+extends the access until the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -371,18 +378,21 @@ domain is in reset, which extends the access until the reset ends.
      - 8 core cycles
      - Clears the core pipeline, the timebase, the error counters and the frame count, and returns the active set to
        the reset values. After release the bank engines clear all 64 entries of every bank, which takes 70 cycles,
-       and the block then waits for a frame start. ``m_axis_tvalid`` is low from the first edge of the reset until
-       the first output pixel of that frame. The first frame start loads the last committed set, if one is held on
-       the APB side. Software sees ``STATUS[0]`` set from three APB cycles after ``frame_rstn_in`` falls until
-       that load. A read in those three cycles may still show it clear.
+       and the block then waits for a frame start. ``m_axis_tvalid`` is low from the first ``core_clk`` edge after
+       ``frame_rstn_in`` falls, and unknown before the first ``core_clk`` edge after power-up, until the first
+       output pixel of that frame. The first frame start loads the set last sent to the core, if one is held on
+       the APB side, and a set queued behind it at the next frame start. Software sees ``STATUS[0]`` set from
+       three APB cycles after ``frame_rstn_in`` falls until that load. A read in those three cycles may still
+       show it clear.
    * - ``apb_presetn_in`` low
      - 4 APB cycles
-     - Returns the APB registers and the status copies to their reset values, drops a queued set and any transfer
-       in progress, and leaves the core running on its active set until the next ``COMMIT``. A set that was on its
-       way when the reset came may still be loaded by the core at a frame start within 20 core cycles after
-       ``apb_presetn_in`` falls, because the holding register that the core reads keeps its value. A later frame
-       start keeps the active set. After this reset no set is committed, so a later core reset alone brings
-       the reset values.
+     - Returns the APB registers and the status copies to their reset values and drops a queued set. A transfer
+       in progress waits with ``PREADY`` low and completes after the reset on the reset registers, so a write,
+       ``COMMIT`` included, takes effect then. The reset leaves the core running on its active set until the
+       next ``COMMIT``. A set that was on its way when the reset came may still be loaded by the core at a frame
+       start within 20 core cycles after ``apb_presetn_in`` falls, because the holding register that the core
+       reads keeps its value. A later frame start keeps the active set. After this reset no set is committed,
+       unless a ``COMMIT`` in progress completes after it, so a later core reset alone brings the reset values.
    * - Both
      - Both lengths
      - The block starts as after power-up
