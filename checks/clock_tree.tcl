@@ -37,24 +37,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set block [ord::get_db_block]
 
-# Let the clock through the gates in shift mode
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every gated
-# register without an arrival. The value moves from the scan_en port to the SE pins of the scan flops, so
-# the gates' SE pins are free and no clock path changes. test_mode, which holds the register files' gates
-# open, is left free for the same reason, since it selects nothing on a clock path.
-if {$mode == "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  set scan_enables {}
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend scan_enables [sta::find_pin "[$inst getName]/SE"]
-    }
-  }
-  set_case_analysis 1 $scan_enables
-  puts "Moved the case value of scan_en to [llength $scan_enables] scan flop SE pins"
-}
-
 # Check that the clocks have a tree
 # Without one, a port or its input buffer drives thousands of pins. A tree's widest net drives one cluster.
 set tree_cells 0
@@ -216,6 +198,28 @@ foreach pin $sinks {
 check_item "every clock pin clocked" [expr {[llength $unclocked] == 0 && $counted > 0}] \
   "$counted pins on core_clk, [llength $unclocked] with no arrival"
 foreach name [lrange $unclocked 0 9] {
+  puts "     $name"
+}
+
+# Count the scan flops without a clock
+# A constant on a clock gate's SE pin stops the clock in OpenSTA, so a mode whose constraints put one there
+# would leave the gated scan flops untimed.
+set scan_flops 0
+set scan_unclocked {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr scan_flops
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late] || abs($late) > 1e6} {
+    lappend scan_unclocked [$inst getName]
+  }
+}
+check_item "scan flops clocked" [expr {[llength $scan_unclocked] == 0 && $scan_flops > 0}] \
+  "$scan_flops scan flops, [llength $scan_unclocked] with no clock arrival in $mode mode"
+foreach name [lrange $scan_unclocked 0 9] {
   puts "     $name"
 }
 if {$counted > 0} {

@@ -23,10 +23,16 @@ if {$::clock_tree_built} {
 }
 
 # Hold the scan controls
-# Hold scan_en high so that every scan flop takes SI and every clock gate is open, and test_mode high so
-# that the tester's resets bypass the reset synchronizers.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# scan_en is high so that every scan flop takes SI, and test_mode is high so that the tester's resets bypass
+# the reset synchronizers. Both also open the clock gates, but OpenSTA passes no rising edge through an ICG
+# whose SE is held at 1, so a value on the ports would leave the gated registers and the register files
+# without a clock. Each value goes on the pins that its port reaches past buffers, the gates' SE pins aside.
+source [file join [file dirname [info script]] control_pins.tcl]
+set scan_selects [control_select_pins scan_en]
+if {[llength $scan_selects] > 0} {
+  set_case_analysis 1 $scan_selects
+}
+set_case_analysis 1 [control_select_pins test_mode]
 
 # Model the drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -67,6 +73,20 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
+# Budget the scan controls at the clock gates
+# The gates' SE pins see scan_en and test_mode as the tester drives them, over the same wiring as the scan
+# ports, so both take the scan budget against the core shift clock.
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max $scan_budget $scan_controls
+set_input_delay {*}$core_outside -min 0 $scan_controls
+
+# Bound scan_en at the APB gates
+# The two shift clocks have no phase relation, so scan_en reaches the two gates of the APB domain as a
+# crossing. It keeps a bound of one shift period, and its hold check is cut because scan_en stays still while
+# the chains shift.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks apb_pclk]
+
 # Budget the functional ports
 # The functional ports keep their functional budgets, which are loose against the shift clocks.
 set west_inputs [get_ports {s0_axis_* s1_axis_*}]
@@ -100,9 +120,10 @@ set_max_delay 200 -from [get_ports apb_presetn_in] -to [get_ports apb_presetn_ou
 set_false_path -hold -from [get_ports apb_presetn_in] -to [get_ports apb_presetn_out]
 
 # Bound the clock crossings
-# The crossing registers shift on their own chains, and the synchronizer stages that they feed are on no
-# chain, so what those stages capture while the chains shift is never used. The tester's two shift clocks
-# have no phase relation either, so each crossing keeps its functional bound and its hold check is cut.
+# Every register that a crossing reaches, a synchronizer's first stage included, is a scan flop that takes
+# SI while scan_en is high, so the crossing's data is never captured while the chains shift. The tester's two
+# shift clocks have no phase relation either, so each crossing keeps its functional bound and its hold check
+# is cut.
 foreach {start capture} {
   {u_cdc/held_set*} core_clk
   {u_cdc/config_request$*} core_clk

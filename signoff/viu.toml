@@ -107,6 +107,11 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # Committed hand-off views
 [[rebuilt]]
 committed = "doc/pins.rst"
