@@ -252,7 +252,7 @@ simulation reads the same file.
 
 Hold both ports low in operation, as the functional constraints assume. The shift mode is signed off with
 ``core_clk`` and ``apb_pclk_in`` both at 10 ns and with 4.0 ns of the shift cycle for your wiring on each side of
-the scan ports. Chain 7 shifts on the APB clock that reaches its copy, which in copy k has passed k clock
+the scan ports. ``scan_en`` and ``test_mode`` have the same 4.0 ns to the clock gates. Chain 7 shifts on the APB clock that reaches its copy, which in copy k has passed k clock
 feedthroughs.
 
 Hand-off views

@@ -76,7 +76,7 @@ The design plan, section Flow, gives the causes of the items that concern the fl
   simulation cannot show a feedthrough lag over budget.
 - The specification gives no port budgets for shift mode or the scan ports, so `signoff/viu.toml` applies the
   functional budgets in shift mode too and gives the scan ports 360 ps in and 450 ps out in `func` and 4.0 ns in
-  `shift`.
+  `shift`, as it gives `scan_en` and `test_mode` at the clock gates in `shift`.
 
 ## Tools
 
