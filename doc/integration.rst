@@ -5,7 +5,8 @@ You place four copies of ``viu`` in a column, north to south, so that each copy'
 pins of the copy below. Every forward APB pin on the north edge has its twin on the south edge at the same x, and
 every return pin on the south edge has its twin on the north edge, so the copies connect by abutment with no
 wiring of your own. The figures on this page come from run AZ, the release run of release 1.4, and the table in
-Figures of run AZ collects them.
+Figures of run AZ collects them, except where a figure names run BF, the release run of release 1.5. The README's
+table gives run BF's figures beside run AZ's.
 
 Release 1.4 runs ``core_clk`` at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps, as releases 1.2
 and 1.3 do. Its outline, every pin's position and layer, the 280-cycle latency, the throughput of one pixel every two
@@ -252,7 +253,9 @@ simulation reads the same file.
 
 Hold both ports low in operation, as the functional constraints assume. The shift mode is signed off with
 ``core_clk`` and ``apb_pclk_in`` both at 10 ns and with 4.0 ns of the shift cycle for your wiring on each side of
-the scan ports. ``scan_en`` and ``test_mode`` have the same 4.0 ns to the clock gates. Chain 7 shifts on the APB clock that reaches its copy, which in copy k has passed k clock
+the scan ports. ``scan_en`` and ``test_mode`` have the same 4.0 ns to the clock gates. In run BF every one of the
+4,704 scan flops is clocked in shift mode through its open gate, and shift hold is +6.2 ps at FF. The hand-off shift constraints and
+the shift Liberty views are written from the same constraints. Chain 7 shifts on the APB clock that reaches its copy, which in copy k has passed k clock
 feedthroughs.
 
 Hand-off views

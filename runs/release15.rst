@@ -212,3 +212,26 @@ because R would cost setup or hold, at 237.7 and 240.0 ps.
 
 Run BC is not a release run, and release 1.4 stays the release until a clean build of main repeats these figures.
 The stages before the trunk stage repeat exactly at 8 threads, as runs BB and BC's trial on the same tree show.
+
+Run BF: the release run
+-----------------------
+
+Run BF built 26c4c9e in a clean clone with an empty build folder, ``make signoff`` at 8 threads. It differs from
+the code of run BC only in the shift constraints and the own clock tree check, which no stage before the views
+reads. Its trunk stage stopped twice on DRT-1231 at the same two pins as run BC's and routed on the third try
+without help, and every figure of run BC came out again: 36,367 placed cells, 857 hold buffers (660 HB4xp67, 197
+BUFx2), 48.29 mW, setup +25.8 ps and hold +6.2 ps on ``core_clk``, skew 74.9, 62.4 and 56.0 ps at SS, TT and FF.
+The small layout picture is byte-identical to run BC's.
+
+.. code-block:: text
+
+   SIGNOFF FAIL viu (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+   OWN CHECKS PASS
+   SCAN SHIFT PASS
+   STACK COMMIT PASS
+   STATUS WINDOW PASS
+
+The ``record`` item failed on the cell area (5,178.2 against 5,372.6 um2) and on three figures that the new shift
+constraints move: 36 exceptions (34), 444 excepted endpoints (440) and the longest ``set_max_delay``, 11.033 ns
+(1.033 ns), the bound of ``scan_en`` into the APB gates. The sign-off command's ``--record`` run then gave
+SIGNOFF PASS and wrote ``runs/signoff.csv``, and its ``--release`` run gave SIGNOFF PASS.

@@ -46,6 +46,12 @@ Releases
      - 833 ps
      - SIGNOFF PASS
      - :doc:`signoff`, :doc:`release14`
+   * - 1.5
+     - 26c4c9e
+     - BF
+     - 833 ps
+     - SIGNOFF PASS
+     - :doc:`signoff`, :doc:`release15`, :doc:`shift_clocks`
 
 Run AE built commit 98f5660. Commit 5c9a7c0, the release commit of release 1.1, adds the ECO stage's swap list to
 the window stage's inputs, and a rebuild of it from the ECO stage gave the same figures.
@@ -62,15 +68,16 @@ gives each change with its reason. The specification, the reference model, the t
 constraints of both modes, the flow to GDS and the hand-off views are complete. Every release keeps release 1.0's
 outline and pin positions, and the latency of 280 cycles.
 
-Release 1.5 candidate
-^^^^^^^^^^^^^^^^^^^^^
+Release 1.5
+^^^^^^^^^^^
 
-Main holds release 1.5's flow: the scan order on the clock tree, the splat generators' clock aimed at the held
-splat, delay cells in the tree stage's hold repair, one 15 ps margin for the route stage's, the register file gate
-swaps limited to the gates that lead the skew window, the trunk stage's DRT-1231 retry and the ECO route at the
-trunk's spacing. Its candidate build, run BC, met every target of release 1.4 with 857 hold buffers (3,728 in run
-AZ) and 48.29 mW, but it is not a clean build of one commit, so release 1.5 has no release run yet. The run record
-:doc:`release15` gives the work and runs BA to BD, and :doc:`hold_buffers` the hold buffers of run AZ.
+Release 1.5 takes out most of release 1.4's hold buffers: the scan order on the clock tree, the splat generators'
+clock aimed at the held splat, delay cells in the tree stage's hold repair, one 15 ps margin for the route stage's,
+the register file gate swaps limited to the gates that lead the skew window, the trunk stage's DRT-1231 retry and
+the ECO route at the trunk's spacing. Its shift constraints put the scan controls' case values on the pins that
+they select, so that every scan flop is clocked in shift mode. Run BF, its release run, met every target of
+release 1.4 with 857 hold buffers (3,728 in run AZ) and 48.29 mW. The run records :doc:`release15` (runs BA to BD),
+:doc:`hold_buffers` and :doc:`shift_clocks` (runs BE and BF) give the work.
 
 Release 1.4
 ^^^^^^^^^^^
@@ -723,6 +730,30 @@ area without the register files.
      - not recorded
      - not recorded
      - :doc:`eco_route_trial`
+
+   * - BE
+     - Clean build of 1221775, ``make signoff``: the same figures as run BC, every check but ``record`` passed;
+       its placed and tree databases served the shift constraint probes
+     - +25.8 (core_clk); window +5.8 at SS
+     - 0
+     - +6.2 (core_clk, FF); window +1.4 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,178 without the register files
+     - 36,367 placed
+     - :doc:`shift_clocks`
+   * - BF
+     - Release run of release 1.5, clean build of 26c4c9e, ``make signoff``: every check but ``record`` passed,
+       own scripts passed; ``--record`` and ``--release`` SIGNOFF PASS. 857 hold cells, 48.29 mW, skew 74.9 ps at
+       SS, 0 of 4,704 scan flops without a clock in shift mode
+     - +25.8 (core_clk); window +5.8 at SS
+     - 0
+     - +6.2 (core_clk, FF); window +1.4 at FF
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 5,178 without the register files (59% with them)
+     - 36,367 placed
+     - :doc:`release15`, :doc:`shift_clocks`
 
 Runs A to C used RTL that changed between them, so their cell counts differ, and their cell areas were not kept.
 Cells are synthesized cells, except where the row says placed.

@@ -6,28 +6,26 @@ edge, splats every source pixel into two columns of a per-view accumulation wind
 register files, and sends normalized and blended pixels out on its east edge, one every two cycles. An APB slave on
 its own clock holds the configuration.
 
-<img src="runs/final/layout_BC_small.png" width="420" alt="Routed block">
+<img src="runs/final/layout_BF_small.png" width="420" alt="Routed block">
 
-Release 1.4 (commit f805410) is the signed-off release. Its clean build with `make signoff` (run AZ) passed every
-check but `record`, and the sign-off command's `--record` and `--release` runs then gave SIGNOFF PASS. Main holds
-release 1.5's flow, which takes most of the hold buffers out by mending their causes in the scan order, the clock
-tree and the route margin. Its candidate build (run BC) is not a clean build of one commit, so it is not a release
-run. The core clock runs at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps (1.106 GHz), in release
+Release 1.5 (commit 26c4c9e) is the signed-off release. Its clean build with `make signoff` (run BF) passed every
+check but `record`, and the sign-off command's `--record` and `--release` runs then gave SIGNOFF PASS. It takes
+most of release 1.4's hold buffers out by mending their causes in the scan order, the clock tree and the route
+margin, and its shift constraints clock every scan flop through its open clock gate. The core clock runs at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps (1.106 GHz), in release
 1.1's outline with its pins and 280-cycle latency. [runs/runs.rst](runs/runs.rst) lists every release and run and
 tells you how to rebuild a release.
 
 ## Targets and results
 
-Release 1.4's figures come from run AZ on commit f805410, and release 1.5's candidate's from run BC, a build of
-f9a94b0 carried on from its route stage to 2c0b60c. Slacks are the sign-off command's, in `func` with OCV and the
+Release 1.4's figures come from run AZ on commit f805410, and release 1.5's from run BF on commit 26c4c9e. Slacks are the sign-off command's, in `func` with OCV and the
 specification's uncertainty. Where a release set a target of its own, it is given in parentheses.
 
-| Target | Specification | Release 1.4 (run AZ) | Release 1.5 (run BC) | Source |
+| Target | Specification | Release 1.4 (run AZ) | Release 1.5 (run BF) | Source |
 |---|---|---|---|---|
 | Core period | 904 ps | 833 ps | 833 ps | `design.json`, sign-off `sdc` |
 | core_clk setup | at least 0 at SS (+25 ps) | +25.8 ps SS, +195.0 ps TT, +274.0 ps FF | +25.8 ps SS, +184.8 ps TT, +265.5 ps FF | sign-off `slack` |
 | core_clk hold | at least 0 at FF (+5 ps) | +5.2 ps FF, +12.9 ps TT, +15.0 ps SS | +6.2 ps FF, +12.5 ps TT, +16.2 ps SS | sign-off `slack` |
-| Shift mode | setup and hold at 10 ns | setup +360.7 ps SS at the status request into its synchronizer (run AV +452.4 ps there), hold +5.2 ps FF | setup +372.0 ps SS, hold +6.2 ps FF | sign-off `slack` |
+| Shift mode | setup and hold at 10 ns | setup +360.7 ps SS at the status request into its synchronizer (run AV +452.4 ps there), hold +5.2 ps FF | setup +79.8 ps SS on the `apb_presetn` feedthrough, +5,118.3 ps on `core_clk`; hold +6.2 ps FF, from `scan_in[4]` into a gated register; 0 of 4,704 scan flops without a clock | sign-off `slack`, own clock tree script |
 | APB forward window | each `_out` 0 to 50 ps after `apb_pclk_out` (+4.8 ps setup SS, +1.3 ps hold FF) | +5.8 ps setup SS, +1.6 ps hold FF; lag 17.9 to 44.3 ps SS, 9.6 to 22.0 ps FF | +5.8 ps setup SS, +1.4 ps hold FF; lag 17.5 to 44.2 ps SS, 9.4 to 21.8 ps FF | sign-off `slack`, own block target script |
 | Four stacked copies (APB) | request lag 0 to 50 ps a copy (copy 3 at most 150 ps) | copy 3 lag 71.6 to 139.6 ps SS, 31.5 to 71.8 ps FF; request hold at least +54.7 ps SS, +24.1 ps FF | copy 3 lag 70.4 to 140.7 ps SS, 30.5 to 70.9 ps FF; request hold at least +53.8 ps SS, +18.8 ps FF | own stack script |
 | Return chain | 400 ps at SS | 155.0 ps | 153.9 ps | own block target script |
@@ -56,11 +54,11 @@ estimate, derated by 10%.
 
 The design plan, section Flow, gives the causes of the items that concern the flow.
 
-- Release 1.5 has no clean release run yet. Run BC, its candidate, stopped in the trunk stage on DRT-1231 and was
-  carried on from its route stage to the commit that mends that stop, so release 1.4 stays the release.
+- Release 1.5's trunk stage stops on DRT-1231 at two pins and routes on its third try (runs BC and BF), which
+  the stage's retry does by itself. It allows four.
 - The ECO stage's route at the trunk's spacing was shown on copies of run AZ's route (run BD) and has not run in a
   build, because no build since has needed an ECO cell. It takes about twice as long as the route that it replaces.
-- Run BC's margins over release 1.4's targets are 0.1 ps for the skew at SS (74.9 ps, set by the splat generators'
+- Run BF's margins over release 1.4's targets are 0.1 ps for the skew at SS (74.9 ps, set by the splat generators'
   late end and two register file gates of view 1 kept in L) and about 1 ps for setup and the forward window.
 - An ECO that must add cells where the block is dense may stop (run AU), and a new cell under a trunk wire makes
   the ECO stage route that trunk net again.
