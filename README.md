@@ -9,16 +9,18 @@ its own clock holds the configuration.
 <img src="runs/final/layout_BF_small.png" width="420" alt="Routed block">
 
 Release 1.5 (commit 26c4c9e) is the signed-off release. Its clean build with `make signoff` (run BF) passed every
-check but `record`, and the sign-off command's `--record` and `--release` runs then gave SIGNOFF PASS. It takes
-most of release 1.4's hold buffers out by mending their causes in the scan order, the clock tree and the route
-margin, and its shift constraints clock every scan flop through its open clock gate. The core clock runs at 833 ps (1.2 GHz), a faster grade than the specification's 904 ps (1.106 GHz), in release
-1.1's outline with its pins and 280-cycle latency. [runs/runs.rst](runs/runs.rst) lists every release and run and
-tells you how to rebuild a release.
+check but `record`, and the sign-off command's `--record` and `--release` runs then gave SIGNOFF PASS. It takes most
+of release 1.4's hold buffers out by mending their causes in the scan order, the clock tree and the route margin,
+and its shift constraints clock every scan flop through its open clock gate. The core clock runs at 833 ps (1.2
+GHz), a faster grade than the specification's 904 ps (1.106 GHz), in release 1.1's outline with its pins and
+280-cycle latency. [runs/runs.rst](runs/runs.rst) lists every release and run and tells you how to rebuild a
+release.
 
 ## Targets and results
 
-Release 1.4's figures come from run AZ on commit f805410, and release 1.5's from run BF on commit 26c4c9e. Slacks are the sign-off command's, in `func` with OCV and the
-specification's uncertainty. Where a release set a target of its own, it is given in parentheses.
+Release 1.4's figures come from run AZ on commit f805410, and release 1.5's from run BF on commit 26c4c9e. Slacks
+are the sign-off command's, in `func` with OCV and the specification's uncertainty. Where a release set a target of
+its own, it is given in parentheses.
 
 | Target | Specification | Release 1.4 (run AZ) | Release 1.5 (run BF) | Source |
 |---|---|---|---|---|
