@@ -39,7 +39,7 @@ Bench runs
      - COMMIT timing, a held and a replaced COMMIT, the broadcast write, ``STATUS``
    * - ``core_reset``
      - A core reset in mid-line and at its minimum length, a too early ``tuser``, an access just after the reset,
-       the reload of the last committed set
+       the reload of the last committed set, no target issued before a reset in the window after it
    * - ``apb_reset``
      - An APB reset in mid-traffic and at its minimum length, during a pending COMMIT, and across two frame starts
    * - ``resets_transfer``
@@ -58,6 +58,16 @@ In every run the bench also checks the fixed latency of 280 cycles from its own 
 select rotation, every feedthrough, the OR of the return chain, PREADY during and after each reset, and that no
 output beat leaves while the core is in reset. The workload run prints ``FIGURE cycles_per_pixel`` and
 ``FIGURE latency_cycles``.
+
+The last core reset of ``core_reset`` comes while view 0's splat pipeline holds a near object (disparity clamped
+to 128.0) at factor 255, a shift of 127.5 columns. A valid bit that the reset left set would issue a target when
+the splat clock starts again with the next line, at that line's first slot column (4094) less 127.5. The target
+lands in columns 3966 and 3967, whose entries the readout first reads as columns 382 and 383 of the next line, so it
+shows at output columns 254 and 255. The frame after the reset has no view 1 pixels in source columns 300 to 399,
+so that these two columns show view 0 alone. With the splat generator's ``shift_valid`` reset to 1 the run fails on
+exactly these two beats (cycles 23,457 and 23,459), which then carry the near object's colour. With
+``clamp_valid`` or ``factor_valid`` reset to 1 the stale target comes one or two cycles later, at column 4095 less
+127.5, and the run fails on the beat of output column 255 alone.
 
 The status_reset schedule
 ^^^^^^^^^^^^^^^^^^^^^^^^^

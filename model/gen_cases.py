@@ -668,11 +668,28 @@ def core_reset():
     case.source_line(third, view0, view1, user=True, until=third + 200)
 
     # Reload at the next frame
+    # A near object around column 2600, where the factor has saturated at 255, fills view 0's splat pipeline with
+    # shifts of 127.5 columns when the line is reset. A target still valid when the next line starts would take the
+    # column of that line's first slot (4094) less 127.5, which lands in columns 3966 and 3967 and so in the
+    # entries of columns 382 and 383.
     fourth = third + 300
-    view0, view1 = scene_views(generator, objects)
-    case.source_line(fourth, view0, view1, user=True)
+    reset_column = 2600
+    view0, view1 = scene_views(generator, objects + [(reset_column - 200, 400, 0xFFF)])
+    reset = fourth + 2 * reset_column + 1
+    case.source_line(fourth, view0, view1, user=True, until=reset)
     case.read(fourth + 400, STATUS, note='reloaded, one frame since the reset')
-    case.end(fourth + 3000)
+    release = case.core_reset(reset, note='view 0 pixels of disparity 128.0 or more at factor 255 in flight')
+
+    # Leave view 1 out around column 382
+    # The blend then shows view 0's entries of columns 382 and 383 alone, rather than mixed at factor 131 with the
+    # near object of view 1.
+    fifth = release + 100
+    view0, view1 = scene_views(generator, objects)
+    for column in range(300, 400):
+        view1[column] = None
+    case.source_line(fifth, view0, view1, user=True)
+    case.read(fifth + 400, STATUS, note='one frame since the reset')
+    case.end(output_cycle(fifth, 400))
     return case
 
 
