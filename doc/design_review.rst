@@ -114,7 +114,7 @@ before the RTL was written, and each has a bench run that passes on the RTL.
    * - R-2
      - A COMMIT held behind a pending set loaded the live registers later, mixing two sets
      - high
-     - COMMIT copies the registers into a queue register at once, and a later COMMIT replaces it
+     - COMMIT copies the registers into a queue register at once, and a later COMMIT replaces it until it is sent
      - ``commit``
    * - R-3
      - At a shift of 128 the readout's view 1 clear landed after the new splat in the reused slot and erased it

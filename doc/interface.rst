@@ -320,11 +320,15 @@ The core renders with an active set of the three configuration values. Software 
 2. Write ``COMMIT``. This copies the three registers into a queue register at once and sets ``STATUS[0]``.
 3. The block sends the queued set to the core, which copies it into its active set at the next frame start and
    acknowledges it. The acknowledge returns within four APB cycles after that frame start. ``STATUS[0]`` then
-   clears unless a set is queued, which takes effect at the next frame start.
+   clears unless a set is queued, which takes effect at the next frame start. A ``COMMIT`` that completes within
+   five APB cycles after a frame start that loads a set, the first one after a core reset included, replaces a set
+   queued behind it. One that completes more than eight APB cycles after that frame start is queued behind it, and
+   in between either can happen.
 
 Every pixel of a frame uses one active set. A ``COMMIT`` written while an earlier set is still on its way is held
-in the queue register, and a later ``COMMIT`` replaces it, so the core gets the earlier set and then the latest
-queued one at the next frame start. Register writes after a ``COMMIT`` never reach the set that it queued.
+in the queue register until the block sends it, and a later ``COMMIT`` replaces it until then. The core therefore
+gets the earlier set and then the last set queued before the send at the next frame start. Register writes after a
+``COMMIT`` never reach the set that it queued.
 
 A ``COMMIT`` takes effect at the first frame start that comes at least 2 us after the write, provided that
 ``STATUS[0]`` was clear before the write and at least three APB cycles after the last fall of ``frame_rstn_in``.
@@ -354,7 +358,7 @@ Collisions
    * - An APB register write and the frame-start copy
      - The write goes to the APB registers only. The core copies only a queued set, never the live registers.
    * - ``COMMIT`` while a set is on its way
-     - Queued, sent after the acknowledge, and replaced by a later ``COMMIT``
+     - Queued, and replaced by a later ``COMMIT`` until it is sent
    * - Broadcast ``COMMIT`` (all select bits high)
      - Every copy queues the same set. The timing rule above makes them apply it on the same frame.
    * - Register write and read on one cycle
